@@ -1,0 +1,66 @@
+#!/bin/sh
+# ===========================================================================
+# views_bad.sh  View check must fail on broken views
+# ===========================================================================
+# Usage: make views-bad (the SS view must have been built)
+
+set -eu
+cd "$(dirname "$0")/../../.."
+out=${VIEW_BAD_DIR:-build/unit/views}
+view=$VIEW_DIR/${DESIGN_TOP}_ss.lib
+rm -rf "$out"
+mkdir -p "$out"
+
+check() {
+  VIEW_CORNER=ss VIEW_LIB=$1 VIEW_REPORT=$out/$2.rpt \
+    openroad -threads 2 -no_init -exit -log "$out/$2.log" scripts/check_views.tcl > /dev/null
+}
+
+# A view that is not there
+if check "$out/none.lib" missing; then
+  echo "views_bad: FAIL, a missing view passed"
+  exit 1
+fi
+grep -q "is missing" "$out/missing.log"
+
+# A line that the check does not know
+sed '0,/timing_type : setup_rising;/s//timing_type : setup_rising;\n        sdf_cond : "scan_en";/' "$view" > "$out/unparsed.lib"
+if check "$out/unparsed.lib" unparsed; then
+  echo "views_bad: FAIL, a view with an unknown line passed"
+  exit 1
+fi
+grep -q "unparsed" "$out/unparsed.log"
+
+# One setup arc 25 ps later than the block's. The unchanged view must not
+# miss on that arc, so that the miss below comes from the edit.
+python3 - "$view" "$out/shifted.lib" <<'PY'
+import re
+import sys
+text = open(sys.argv[1]).read()
+pin = text.index('pin("ref_i[0]") {')
+setup = text.index("timing_type : setup_rising;", pin)
+value = re.compile(r'rise_constraint\(scalar\) \{\s*values\("([-0-9.]+)"\)').search(text, setup)
+if value is None or value.start() > text.index("timing()", setup):
+    sys.exit("views_bad: the setup arc of ref_i[0] is not where expected")
+shifted = float(value.group(1)) + 25.0
+open(sys.argv[2], "w").write(text[:value.start(1)] + f"{shifted:.5f}" + text[value.end(1):])
+PY
+check "$view" unchanged || true
+if [ ! -f "$out/unchanged.rpt" ]; then
+  echo "views_bad: FAIL, the unchanged view was not checked"
+  exit 1
+fi
+if grep -q "^  ref_i\[0\] *setup *core_clk *rise *rise" "$out/unchanged.rpt"; then
+  echo "views_bad: FAIL, the unchanged view already misses on ref_i[0]"
+  exit 1
+fi
+if check "$out/shifted.lib" shifted; then
+  echo "views_bad: FAIL, a view with a shifted arc passed"
+  exit 1
+fi
+if ! grep "^  ref_i\[0\] *setup *core_clk *rise *rise" "$out/shifted.rpt"; then
+  cat "$out/shifted.rpt"
+  echo "views_bad: FAIL, the check missed the shifted arc on ref_i[0]"
+  exit 1
+fi
+echo "views_bad: PASS, a missing view, an unknown line and a shifted arc each fail"
