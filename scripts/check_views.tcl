@@ -205,7 +205,11 @@ puts "view: [dict size $view_arcs] arcs in $view"
 # ---------------------------------------------------------------------------
 # Flat block, the same session as the view's
 # ---------------------------------------------------------------------------
-foreach lib [concat $::env([string toupper $corner]_LIB) $::env(MACRO_LIB)] {
+set libs [concat $::env([string toupper $corner]_LIB) $::env(MACRO_LIB)]
+if {[info exists ::env([string toupper $corner]_SLVT_LIB)]} {
+  lappend libs {*}$::env([string toupper $corner]_SLVT_LIB)
+}
+foreach lib $libs {
   read_liberty $lib
 }
 set odb build/dpd/final/dpd_final.odb
@@ -216,6 +220,17 @@ read_db $odb
 set block [ord::get_db_block]
 if {[$block getName] ne $top} {
   error "flat: $odb holds [$block getName], not $top"
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ni {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}} {
+    dict set masters [$master getName] 1
+  }
+}
+foreach name [dict keys $masters] {
+  if {[get_lib_cells -quiet */$name] eq ""} {
+    error "flat: no $corner Liberty view of $name"
+  }
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 

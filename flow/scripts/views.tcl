@@ -12,8 +12,11 @@ file mkdir $out
 
 # One corner in the session, because write_timing_model takes every path
 # at a port into its clock-to-output, whatever corner it belongs to
-set corner_libs $::env([string toupper $corner]_LIB)
-foreach lib [concat $corner_libs $::env(MACRO_LIB)] {
+set libs [concat $::env([string toupper $corner]_LIB) $::env(MACRO_LIB)]
+if {[info exists ::env([string toupper $corner]_SLVT_LIB)]} {
+  lappend libs {*}$::env([string toupper $corner]_SLVT_LIB)
+}
+foreach lib $libs {
   read_liberty $lib
 }
 
@@ -25,6 +28,20 @@ read_db $odb
 set block [ord::get_db_block]
 if {[$block getName] ne $top} {
   error "views: $odb holds [$block getName], not $top"
+}
+
+# A cell without a view would drop its paths from the model unnoticed
+set masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ni {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}} {
+    dict set masters [$master getName] 1
+  }
+}
+foreach name [dict keys $masters] {
+  if {[get_lib_cells -quiet */$name] eq ""} {
+    error "views: no $corner Liberty view of $name"
+  }
 }
 
 # ---------------------------------------------------------------------------
