@@ -23,7 +23,7 @@ export VIEW_DIR VIEW_ODB VIEW_SPEF
 # ---------------------------------------------------------------------------
 # Views, one openroad session for each corner
 # ---------------------------------------------------------------------------
-# The SS session also writes the abstract and the netlist
+# The SS session also writes the abstract
 $(STAMPS)/views_%.sha: $(VIEW_ODB) FORCE
 	$(call stamp,$(VIEW_ODB) $(VIEW_SPEF) $(VIEW_SCRIPTS))
 

@@ -71,7 +71,13 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
 # ---------------------------------------------------------------------------
 # Constraints
 # ---------------------------------------------------------------------------
-read_sdc flow/constraints/dpd_views.sdc
+# Any warning while reading, such as a name that matches nothing, stops the
+# session
+tee -quiet -variable log {read_sdc flow/constraints/dpd_views.sdc}
+set warnings [regexp -all -inline -line {^\[WARNING [A-Z]+-\d+\].*$} $log]
+if {[llength $warnings]} {
+  error "constraints: [join $warnings {; }]"
+}
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------------------
@@ -79,11 +85,10 @@ set_propagated_clock [all_clocks]
 # ---------------------------------------------------------------------------
 write_timing_model -library_name ${top}_$corner -cell_name $top $out/${top}_$corner.lib
 
-# The block's own routing fills M1 to M7 and the chip routes nothing across
-# it, since every east pin abuts a west pin. Each used layer is therefore
+# The block's own routing fills M1 to M7, and the chip routes nothing across
+# it because every east pin abuts a west pin. Each used layer is therefore
 # blocked whole, which keeps the chip's router off the block and the
-# abstract small; only the M8 and M9 straps cross it.
+# abstract small. Only the chip's M8 and M9 straps cross it.
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $out/$top.lef
-  write_verilog $out/$top.v
 }
