@@ -695,11 +695,17 @@ module tb_boninite_dpd;
 
     task automatic ring_read(input logic [3:0] hop, input logic [7:0] address, output logic [7:0] data);
       longint      first_edge;
-      longint      reply_edge;
       logic [7:0]  probe;
-      logic [63:0] bytes;
       probe = 8'($urandom);
       ring_send({40'd0, probe, address, 4'h8, hop}, 3, first_edge);
+      collect_reply(hop, address, probe, first_edge, data);
+    endtask
+
+    // The reply of a read whose byte 0 was sampled at ring edge first_edge
+    task automatic collect_reply(input logic [3:0] hop, input logic [7:0] address, input logic [7:0] probe,
+                                 input longint first_edge, output logic [7:0] data);
+      longint      reply_edge;
+      logic [63:0] bytes;
       reply_edge = first_edge + 2;
       data = 8'h00;
       for (int count = 0; count < 8 && !out_length.exists(reply_edge); count++)
@@ -782,6 +788,44 @@ module tb_boninite_dpd;
         @(posedge core_clk);
       write_control(value);
       $display("NOTE %s [%s] %s written at core edge %0d", now_text(), test_name, what, core_edge);
+    endtask
+
+    // A CONTROL write and a read of a status register one idle cycle after
+    // it. The load follows the apply toggle through two core flops, and the
+    // status words captured after the load reach the snapshot through two
+    // ring flops. The snapshot can therefore change three ring cycles after
+    // the toggle at the earliest, in the edge at which byte 2 of this read
+    // has already taken the register's value, so the read shows the status
+    // from before the write.
+    task automatic control_then_read(input logic [7:0] value, input logic [7:0] address, output logic [7:0] data);
+      longint     write_edge;
+      longint     read_edge;
+      logic [7:0] probe;
+      probe = 8'($urandom);
+      ring_lock();
+      ring_send_unlocked({40'd0, value, REG_CONTROL, 8'h00}, 3, write_edge);
+      ring_send_unlocked({40'd0, probe, address, 8'h80}, 3, read_edge);
+      ring_unlock();
+      apply_toggle = !apply_toggle;
+      core_registers_reload();
+      expect_equal("ring edge of the read after the CONTROL write", read_edge, write_edge + 4);
+      collect_reply(4'd0, address, probe, read_edge, data);
+    endtask
+
+    // CLEAR after a refused command. Its byte 0 is placed on a ring edge
+    // whose number is phase modulo 3, so that the CLEARs of a run meet the
+    // free-running status handshake in different phases.
+    task automatic clear_refusal(input int phase, input string what);
+      logic [7:0] data;
+      @(posedge ring_clk);
+      while ((ring_edge + 1) % 3 != phase)
+        @(posedge ring_clk);
+      control_then_read(CMD_CLEAR, REG_FLAGS, data);
+      expect_equal($sformatf("FLAGS read one idle cycle after CLEAR, %s (snapshot younger than its crossing allows)", what),
+                   longint'(data), longint'(FLAG_CMD_REFUSED));
+      wait_apply();
+      settle();
+      check_register(REG_FLAGS, 8'h00, $sformatf("FLAGS after CLEAR, %s", what));
     endtask
 
     // Reads every address. Configuration registers match the ring-side
@@ -1120,6 +1164,41 @@ module tb_boninite_dpd;
       final_checks(STATUS_INITIALIZED | STATUS_RUNNING);
     endtask
 
+    // A second core reset with the ring busy, and INIT written before the
+    // reload. Frames one idle cycle apart hold the reload back, so it
+    // toggles apply four ring cycles after the INIT frame, while INIT is
+    // pending. The reload carries no command, so nothing is refused.
+    task automatic core_reset_then_init();
+      longint first_edge;
+      int     target;
+      target = pub_count + 1;
+      $display("NOTE %s [%s] second core reset at core edge %0d, ring busy", now_text(), test_name, core_edge);
+      ring_lock();
+      fork
+        for (int frame = 0; frame < 16; frame++)
+          ring_send_unlocked({40'd0, 8'h00, REG_ID, 8'h00}, 3, first_edge);
+        begin
+          @(negedge core_clk);
+          core_rst_n = 1'b0;
+          repeat (6) @(negedge core_clk);
+          core_rst_n = 1'b1;
+        end
+      join
+      pubs_before_core_reset = pub_count;
+      pub_forbidden = 1'b0;
+      ring_send_unlocked({40'd0, CMD_INIT, REG_CONTROL, 8'h00}, 3, first_edge);
+      ring_unlock();
+
+      // The INIT write and the reload each flip apply, so its parity stays.
+      core_registers_reload();
+      init_count = init_count + 1;
+
+      wait_publications(target, 20000, "INIT written before the reload");
+      settle();
+      check_register(REG_FLAGS, 8'h00, "FLAGS after INIT written before the reload");
+      wait_register(REG_STATUS, 8'hFF, STATUS_INITIALIZED, 8, "STATUS after INIT written before the reload");
+    endtask
+
     // Core reset alone during the special block, with the apply toggle at 1
     task automatic run_core_reset();
       int          next_entry;
@@ -1161,7 +1240,7 @@ module tb_boninite_dpd;
 
       // Phase two from INIT
       expect_equal("publication of INIT in phase two", pub_count, meta_memory[5]);
-      initialize();
+      core_reset_then_init();
       run_command();
       run_blocks(phase_two, block_total - 1);
       wait_publications(pub_total, block_timeout(238) * 2, "last block");
@@ -1261,10 +1340,7 @@ module tb_boninite_dpd;
       settle();
       check_register(REG_FLAGS, FLAG_CMD_REFUSED, "FLAGS after RUN before INIT");
       check_register(REG_STATUS, 8'h00, "STATUS after RUN before INIT");
-      write_control(CMD_CLEAR);
-      wait_apply();
-      settle();
-      check_register(REG_FLAGS, 8'h00, "FLAGS after CLEAR");
+      clear_refusal(0, "RUN before INIT");
 
       // Two commands in one write
       pub_forbidden = 1'b1;
@@ -1274,8 +1350,7 @@ module tb_boninite_dpd;
       core_cycles(1500);
       check_register(REG_FLAGS, FLAG_CMD_REFUSED, "FLAGS after INIT and RUN in one write");
       check_register(REG_STATUS, 8'h00, "STATUS after INIT and RUN in one write");
-      write_control(CMD_CLEAR);
-      wait_apply();
+      clear_refusal(1, "INIT and RUN in one write");
 
       // A second INIT while the first is pending, then one publication only
       pub_forbidden = 1'b0;
@@ -1288,8 +1363,7 @@ module tb_boninite_dpd;
       core_cycles(1500);
       check_register(REG_FLAGS, FLAG_CMD_REFUSED, "FLAGS after INIT while INIT is pending");
       check_register(REG_STATUS, STATUS_INITIALIZED, "STATUS after INIT");
-      write_control(CMD_CLEAR);
-      wait_apply();
+      clear_refusal(2, "INIT while INIT is pending");
       pub_forbidden = 1'b0;
       run_command();
 
@@ -1306,8 +1380,7 @@ module tb_boninite_dpd;
       settle();
       check_register(REG_FLAGS, FLAG_CMD_REFUSED, "FLAGS after RUN and STOP in one write");
       check_register(REG_STATUS, STATUS_INITIALIZED | STATUS_RUNNING, "STATUS after RUN and STOP in one write");
-      write_control(CMD_CLEAR);
-      wait_apply();
+      clear_refusal(0, "RUN and STOP in one write");
 
       // INIT while running
       pub_forbidden = 1'b1;
@@ -1317,8 +1390,7 @@ module tb_boninite_dpd;
       core_cycles(2000);
       check_register(REG_FLAGS, FLAG_CMD_REFUSED, "FLAGS after INIT while running");
       check_register(REG_STATUS, STATUS_INITIALIZED | STATUS_RUNNING, "STATUS after INIT while running");
-      write_control(CMD_CLEAR);
-      wait_apply();
+      clear_refusal(1, "INIT while running");
       pub_forbidden = 1'b0;
 
       // STOP in update 2 of block 0. Update k starts between

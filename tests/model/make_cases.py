@@ -18,6 +18,7 @@ CHAIN = 5
 ALIGN = 37
 TAPS = pl.lowpass_taps(0.2)
 TAPS_NARROW = pl.lowpass_taps(0.12)
+TAPS_BOOTH = (0x6666,) * 8
 END = 0xFFFF
 
 # Amplifier of the closed loop: gain with phase rotation, compression, AM/PM
@@ -108,6 +109,15 @@ class Case:
                                  (x_i, x_q), (y_i, y_q)))
         start = len(self.model.records)
         self.model.run_block(x_i, x_q, y_i, y_q, words, taps, registers, stop_after)
+        return self.model.records[start:]
+
+    def given_block(self, send_after, x, y, registers=None, write=False):
+        """Runs a block of given samples, observed under publication send_after."""
+        registers = registers or self.regs
+        words = self.model.wcap_words(send_after)
+        self.blocks.append(Block(send_after, registers.align_delay, registers.update_count, int(write), x, y))
+        start = len(self.model.records)
+        self.model.run_block(*x, *y, words, registers.taps, registers)
         return self.model.records[start:]
 
     def unpublished_block(self, send_after, registers=None, write=False):
@@ -294,14 +304,43 @@ def alpha_ovf():
     return case
 
 
+# Block of one update from INIT whose coefficients fall exactly half a Q3.15
+# unit from a word. With every tap at 0x6666, phi_1(n) = round(0.8 S(n)), S(n)
+# being the sum of x(n - 15) to x(n), and orders 2 to 8 are zero for small
+# samples. The regressor of n = 18 then holds -5, 3, 1 and -1, and
+# e(18) = (1024, -1024) / 2^15. DELTA_INV / LAMBDA = 16 and every t_i flushes
+# to zero, so alpha = LAMBDA, g cancels the scale, and w_i = 16 u_i conj(e) =
+# (k, k) / 2^16 for the integer basis value k of u_i. The pass-1 products P_ii u_i lie between 2^-125 and
+# 2^-122, with zero imaginary parts.
+def half_unit_block(taps):
+    assert taps == TAPS_BOOTH
+    x_i = np.zeros(dm.BLOCK, dtype=np.int64)
+    x_q = np.zeros(dm.BLOCK, dtype=np.int64)
+    x_i[15:19] = (-1, 2, 3, -10)
+    phi_i, phi_q = dm.basis(x_i, x_q, taps)
+    assert list(phi_i[0][15:19]) == [-1, 1, 3, -5] and not phi_i[1:].any() and not phi_q.any()
+    y_i = np.zeros(dm.BLOCK, dtype=np.int64)
+    y_q = np.zeros(dm.BLOCK, dtype=np.int64)
+    y_i[18] = phi_i[0][18] - 1024
+    y_q[18] = 1024
+    return (x_i, x_q), (y_i, y_q)
+
+
 def limits():
-    regs = base_registers(update_count=1, align_delay=1023)
+    regs = base_registers(update_count=1, align_delay=1023, lambda_=f24.encode(2.0 ** -114)[0],
+                          lambda_inv=f24.ONE, delta_inv=f24.encode(2.0 ** -110)[0], taps=TAPS_BOOTH)
     case = Case("limits", "blocks sent one at a time: blocks 0 and 1 at ALIGN_DELAY 1023 and "
-                "UPDATE_COUNT 1, block 2 written with ALIGN_DELAY 0 and UPDATE_COUNT 255 (238 updates)",
+                "UPDATE_COUNT 1, block 2 written with ALIGN_DELAY 0 and UPDATE_COUNT 255 (238 updates); "
+                "LAMBDA 2^-114, LAMBDA_INV 1, DELTA_INV 2^-110, every tap 0x6666 (a Booth digit of 2 or -2 "
+                "in every row); block 0 leaves coefficients half a Q3.15 unit from a word, "
+                "blocks 1 and 2 are weak (RMS 0.05)",
                 seed=109, regs=regs, event_block=2)
-    case.block(0)
-    case.block(1)
-    records = case.block(2, registers=regs.with_values(update_count=255, align_delay=0), write=True)
+    case.given_block(0, *half_unit_block(regs.taps))
+    assert list(case.model.w_re[1:4] * 2 ** 16) == [3, 1, -1]
+    assert list(case.model.w_im[1:4] * 2 ** 16) == [3, 1, -1]
+    case.block(1, rms=0.05, peak=0.15)
+    records = case.block(2, registers=regs.with_values(update_count=255, align_delay=0), write=True,
+                         rms=0.05, peak=0.15)
     assert len(records) == dm.MAX_UPDATES
     return case
 

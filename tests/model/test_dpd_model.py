@@ -621,3 +621,22 @@ def test_converge_case_against_float64_rls():
     published = words_complex(words[-1])
     reference = np.conj(state[1])
     assert np.abs(published - reference).max() < 0.01 * np.abs(reference).max()
+
+
+def test_limits_case_leaves_half_unit_ties():
+    """Publication 1 of the limits case holds w_i = (phi_i, phi_i) / 2^16 for
+    phi = 3, 1, -1, so coef_i and coef_q are exact ties, rounded up."""
+    coef = np.array(read_hex("limits", "coef.hex")).reshape(-1, 32)
+    coef_i = np.vectorize(signed)(coef[1, 1:4] & 0x3FFFF, 18)
+    coef_q = np.vectorize(signed)(coef[1, 1:4] >> 18, 18)
+    assert list(coef_i) == [2, 1, 0]
+    assert list(coef_q) == [-1, 0, 1]
+
+    regs = {}
+    for line in read_hex("limits", "regs.hex"):
+        if line == 0xFFFF:
+            break
+        regs[line >> 8] = line & 0xFF
+    lam = f24.decode(regs[0x08] | regs[0x09] << 8 | regs[0x0A] << 16)
+    delta = f24.decode(regs[0x10] | regs[0x11] << 8 | regs[0x12] << 16)
+    assert delta / lam == 16.0 and delta * 2.0 ** -15 < 2.0 ** -109
