@@ -640,3 +640,43 @@ def test_limits_case_leaves_half_unit_ties():
     lam = f24.decode(regs[0x08] | regs[0x09] << 8 | regs[0x0A] << 16)
     delta = f24.decode(regs[0x10] | regs[0x11] << 8 | regs[0x12] << 16)
     assert delta / lam == 16.0 and delta * 2.0 ** -15 < 2.0 ** -109
+
+
+def booth_digits(tap):
+    """Radix-4 Booth digits of a 16-bit tap, row 0 first."""
+    extended = (tap & 0xFFFF) << 1
+    table = (0, 1, 1, 2, -2, -1, -1, 0)
+    return [table[(extended >> (2 * row)) & 7] for row in range(8)]
+
+
+def test_limits_case_uses_every_booth_row():
+    """Every tap of the limits case has a digit of 2 or -2 in each of its
+    eight rows, and the loss of any one row's product changes basis values
+    that the case's updates read."""
+    import make_cases as mc
+    case = mc.build(mc.limits)
+    taps = case.regs.taps
+    assert all(abs(digit) == 2 for tap in taps for digit in booth_digits(tap))
+
+    changed = np.zeros((8, 8), dtype=int)
+    h = dm.filter_taps(taps)
+    for block in case.blocks:
+        used = slice(dm.FIRST_SAMPLE - dm.TAPS + 1, dm.FIRST_SAMPLE + dm.effective_count(block.count))
+        x_i, x_q = block.x
+        magnitude = dm.magnitude(x_i, x_q)
+        power = magnitude
+        orders = [x_i, x_q]
+        for _ in range(1, dm.ORDERS):
+            orders += [f24.q15mul_array(x_i, power), f24.q15mul_array(x_q, power)]
+            power = f24.q15mul_array(power, magnitude)
+        for v in orders:
+            total = np.convolve(v, h)[: len(v)]
+            padded = np.concatenate([np.zeros(15, dtype=np.int64), v])
+            for t, tap in enumerate(taps):
+                pair = padded[15 - t: 15 - t + len(v)] + padded[t: t + len(v)]
+                for row, digit in enumerate(booth_digits(tap)):
+                    lost = total - digit * pair * 4 ** row
+                    good = np.clip((total + (1 << 14)) >> 15, -32768, 32767)
+                    bad = np.clip((lost + (1 << 14)) >> 15, -32768, 32767)
+                    changed[t, row] += int((good[used] != bad[used]).sum())
+    assert changed.min() >= 10, changed
