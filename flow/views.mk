@@ -41,7 +41,7 @@ check-views: $(VIEW_LIBS)
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner openroad -threads $(VIEW_THREADS) -no_init -exit \
 	    -log $(VIEW_DIR)/check_$$corner.log scripts/check_views.tcl > /dev/null || status=1; \
-	  cat $(VIEW_DIR)/check_$$corner.rpt 2> /dev/null || { tail -n 3 $(VIEW_DIR)/check_$$corner.log; status=1; }; \
+	  cat $(VIEW_DIR)/check_$$corner.rpt 2> /dev/null || { echo "check_views: no report at $$corner"; status=1; }; \
 	done; \
 	exit $$status
 

@@ -13,7 +13,7 @@ mkdir -p "$out"
 
 check() {
   VIEW_CORNER=ss VIEW_LIB=$1 VIEW_REPORT=$out/$2.rpt \
-    openroad -threads 2 -no_init -exit -log "$out/$2.log" scripts/check_views.tcl > /dev/null
+    openroad -threads 2 -no_init -exit scripts/check_views.tcl > "$out/$2.log" 2>&1
 }
 
 # A view that is not there
