@@ -10,6 +10,7 @@ set ::dpd_flow 1
 # Views
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
+read_lef $::env(SC_SLVT_LEF)
 foreach lef $::env(MACRO_LEF) {
   read_lef $lef
 }
@@ -17,10 +18,10 @@ foreach lef $::env(MACRO_LEF) {
 # The SRAMs have one typical view, which serves both corners (STA-1140 says
 # so on the second read)
 define_corners ss ff
-foreach lib [concat $::env(SS_LIB) $::env(MACRO_LIB)] {
+foreach lib [concat $::env(SS_LIB) $::env(SS_SLVT_LIB) $::env(MACRO_LIB)] {
   read_liberty -corner ss $lib
 }
-foreach lib [concat $::env(FF_LIB) $::env(MACRO_LIB)] {
+foreach lib [concat $::env(FF_LIB) $::env(FF_SLVT_LIB) $::env(MACRO_LIB)] {
   read_liberty -corner ff $lib
 }
 
