@@ -13,6 +13,7 @@ export THREADS               = 8
 
 export TECH_LEF              = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF                = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+export SC_SLVT_LEF           = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 export MACRO_LEF             = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                                $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export MACRO_LIB             = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
@@ -30,6 +31,15 @@ export FF_LIB                = $(LIB)/asap7sc7p5t_AO_LVT_FF_nldm_211120.lib.gz \
                                $(LIB)/asap7sc7p5t_OA_LVT_FF_nldm_211120.lib.gz \
                                $(LIB)/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib \
                                $(LIB)/asap7sc7p5t_SIMPLE_LVT_FF_nldm_211120.lib.gz
+
+# SLVT logic for timing repair from placement on. Flops and clock buffers
+# stay LVT, so the SLVT sequential and buffer views are not read.
+export SS_SLVT_LIB           = $(LIB)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+                               $(LIB)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
+                               $(LIB)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz
+export FF_SLVT_LIB           = $(LIB)/asap7sc7p5t_AO_SLVT_FF_nldm_211120.lib.gz \
+                               $(LIB)/asap7sc7p5t_OA_SLVT_FF_nldm_211120.lib.gz \
+                               $(LIB)/asap7sc7p5t_SIMPLE_SLVT_FF_nldm_211120.lib.gz
 
 # The platform bars the xp cells, and DFFHQx4 has no scan twin
 export DONT_USE              = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF* ICG*
@@ -100,9 +110,53 @@ export TIE_SEPARATION        = 2.0
 export CHECK_MAX_UTILIZATION = 0.65
 
 # ---------------------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------------------
+export CTS_WIRE_LAYER        = M5
+export CTS_ROOT_BUFFER       = BUFx12_ASAP7_75t_L
+export CTS_BUFFERS           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE      = 20
+export CTS_CLUSTER_DIAMETER  = 40
+export CTS_SRAM_CLOCK_PIN    = clk
+# SRAM clock pins lead their input registers by this much at SS
+export CTS_SRAM_LEAD_PS      = 50
+# Tap search: wire delay estimate and candidates timed on the pin
+export CTS_SRAM_WIRE_PS_UM   = 0.5
+export CTS_SRAM_TRIES        = 8
+export CTS_SETUP_MARGIN      = 5
+export CTS_HOLD_MARGIN       = 8
+
+# ---------------------------------------------------------------------------
 # Global route estimate
 # ---------------------------------------------------------------------------
 export ROUTE_MIN_LAYER       = M2
 export ROUTE_MAX_LAYER       = M7
 export ROUTE_MIN_CLOCK_LAYER = M4
 export ROUTE_ADJUST          = 0.25
+
+# ---------------------------------------------------------------------------
+# Global route and repair on its parasitics
+# ---------------------------------------------------------------------------
+export GRT_SLEW_MARGIN       = 10
+export GRT_CAP_MARGIN        = 10
+export GRT_SETUP_MARGIN      = 0
+export GRT_HOLD_MARGIN       = 8
+
+# ---------------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------------
+export DRT_END_ITERATION     = 64
+export DRT_SEED              = 42
+
+# ---------------------------------------------------------------------------
+# Fill and stream-out
+# ---------------------------------------------------------------------------
+export FILL_CELLS            = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
+                               DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+                               DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L \
+                               DECAPx10_ASAP7_75t_L
+export GDS_FILES             = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                               $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+# The kit's SRAMs are abstracts with no layout
+export GDS_ALLOW_EMPTY       = fakeram.*
+
