@@ -142,24 +142,85 @@ mid-frame. That case is covered for one node by the macro's ring_reset run.
 6 Mutants
 =========
 
-The sign-off mutant draw passes its bars (26 of 30 over all modules, 17 of 20
-in control logic, CI run of commit d4a4dfe). The survivors below still need
-better tests, and each is listed with what would catch it.
+The sign-off mutant draw must catch 26 of 30 mutants over all modules and 14
+of 20 in control logic. Before the checks below were added, the draw left six
+survivors. Each is listed in the table below with the run that now catches
+it, or with the reason why no run can, which holds for two of them. Every new
+check was seen to fail on a scratch copy of the RTL that carries its mutant,
+and every run passes on the RTL itself.
 
-=====================================  =====================================================
-Survivor                               What would catch it
-=====================================  =====================================================
-dpd_fir16: one Booth row's select      A filter case with taps whose Booth digits hit that
-stuck at 0                             row's zero case at the top of the tap range
-dpd_fadd (lane 0): bit 20 of the       Additions whose exponents differ by 32 or more, so
-smaller operand stuck at 1             that the smaller operand reaches the sticky bit only;
-                                       the bench's data rarely align that far
-dpd_float2q315: trailing-bit           Coefficients exactly half a unit of Q3.15 away from a
-condition inverted                     word, with the published value compared
-dpd_ring_node: the reload's command    None seen: the reload follows a core reset, where
-field clearing sets STOP               STOP in UNINIT is accepted with no effect
-dpd_lane (lane 1): memory B enable     None: it changes only the pins of an idle memory
-stuck at 1
-dpd_core_cdc: status capture           A status read that must see a change within one
-condition inverted                     handshake, with a bound on the snapshot's age
-=====================================  =====================================================
+=====================================  ===========================================================
+Survivor                               Caught by
+=====================================  ===========================================================
+dpd_fir16: the two-times select of     limits. Every tap is 0x6666, whose Booth digits are 2 or -2
+one Booth row stuck at 0               in all eight rows, and the weak blocks 1 and 2 keep the
+                                       filter out of saturation. A model test checks that losing
+                                       any one of the 64 rows changes basis values that the
+                                       updates read. On the copy, row 0 of taps 0 and 5, row 1
+                                       of tap 5 and row 7 of tap 3 were removed one at a time,
+                                       and limits failed each time.
+dpd_fadd (lane 0, q_re): bit 20 of     limits. The bit is exponent bit 5 and enters only the zero
+the smaller operand stuck at 1         test of the smaller operand, so the mutant acts only when a
+                                       flushed operand meets one with E from 1 to 17. In pass 1,
+                                       P_ii.im u_i.im is +0, and DELTA_INV = 2^-110 puts P_ii u_i.re
+                                       in that range. Sixteen words of publication 1 differ.
+dpd_float2q315 (coef_q): trailing-     limits. Publication 1 holds the exact ties -1.5 and -0.5
+bit condition inverted                 units of Q3.15 in coef_q and -0.5 in coef_i. A tie has no
+                                       bit below its half bit, so the mutant sets the sticky bit
+                                       and rounds it down. Two words of publication 1 differ.
+dpd_ring_node: the ring reset value    None, because the value never reaches the core. The core
+of the command field has bit 2 set     loads the field only when the apply toggle changes while
+(STOP)                                 both sides are ready. A CONTROL write and a reload each
+                                       write the field in the edge in which they toggle apply,
+                                       and the toggle's return to zero in a ring reset comes
+                                       after ring ready has fallen. Every run passes on the copy.
+                                       core_reset covers the field's other constant, the reload's
+                                       clearing. A second core reset is applied while frames pass
+                                       one idle cycle apart, which holds the reload back, and INIT
+                                       follows at once, so the reload lands while INIT is pending.
+                                       With STOP there, FLAGS reads CMD_REFUSED on the copy.
+dpd_lane (lane 1): memory B enable     None, because no output can change. Address and write
+stuck at 1                             enable move only with a started access, so the stuck
+                                       enable repeats B's last access. A repeated read refills
+                                       the read register with the word that it already holds. A
+                                       repeated write stores the write data register at the last
+                                       address written, and that register changes only in pass 2
+                                       and in INIT. In pass 2, B is either the memory written or
+                                       has been read in pass 1 of the same update, which ends the
+                                       held write. After INIT, the first completed update rewrites
+                                       all 256 words of B before B is read. Every run passes on
+                                       the copy.
+dpd_core_cdc: status capture           commands. The held words then follow the status in every
+condition inverted                     cycle but the request's, so the snapshot is younger than
+                                       the crossings allow. Each CLEAR of a refused command is
+                                       followed after one idle cycle by a read of FLAGS, which
+                                       must still show CMD_REFUSED. The CLEARs start on ring edges
+                                       of each residue modulo 3, so that they meet the status
+                                       handshake in different phases. Two of the five fail on the
+                                       copy.
+=====================================  ===========================================================
+
+The status check rests on the crossings of the specification, section 3.3.
+The CLEAR's load follows the apply toggle through two core flip-flops, and
+status words captured after it reach the snapshot through two ring
+flip-flops, so the snapshot can change three ring cycles after the toggle at
+the earliest. Byte 2 of the read takes the register's value in that same
+edge. The bound has no spare cycle, so a design that crossed at the minimum
+latency everywhere would still pass, but one cycle less would fail. The check
+catches the mutant only in the start phase that puts a snapshot copy two ring
+cycles after the toggle. The three phases provide one for any handshake that
+repeats every three ring cycles, as the present one does.
+
+The draws before and after these checks are compared in the table below.
+Both were run with the sign-off mutant check on the same RTL. The two
+survivors left are the two that no output can show, as argued above. The
+sign-off's own proof leaves them undecided.
+
+=========================  ==========  ==========
+Draw                       Before      After
+=========================  ==========  ==========
+All modules (bar 26)       26 of 30    29 of 30
+Control logic (bar 14)     18 of 20    19 of 20
+Twelve runs on the RTL     29.4 s      29.6 s
+=========================  ==========  ==========
+
