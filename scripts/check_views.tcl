@@ -203,7 +203,7 @@ foreach pin $pins {
 puts "view: [dict size $view_arcs] arcs in $view"
 
 # ---------------------------------------------------------------------------
-# Flat block, the same session as the view's
+# Flat block
 # ---------------------------------------------------------------------------
 set libs [concat $::env([string toupper $corner]_LIB) $::env(MACRO_LIB)]
 if {[info exists ::env([string toupper $corner]_SLVT_LIB)]} {
@@ -212,6 +212,7 @@ if {[info exists ::env([string toupper $corner]_SLVT_LIB)]} {
 foreach lib $libs {
   read_liberty $lib
 }
+
 set odb build/dpd/final/dpd_final.odb
 if {[info exists ::env(VIEW_ODB)] && $::env(VIEW_ODB) ne ""} {
   set odb $::env(VIEW_ODB)
@@ -232,6 +233,16 @@ foreach name [dict keys $masters] {
     error "flat: no $corner Liberty view of $name"
   }
 }
+
+# The constraints come first, so that the parasitics include the port
+# loads. A load set later is timed as the one they were built with.
+tee -quiet -variable log {read_sdc flow/constraints/dpd_views.sdc}
+set warnings [regexp -all -inline -line {^\[WARNING [A-Z]+-\d+\].*$} $log]
+if {[llength $warnings]} {
+  error "constraints: [join $warnings {; }]"
+}
+set_propagated_clock [all_clocks]
+
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set routed 0
@@ -248,13 +259,6 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
 } else {
   estimate_parasitics -placement
 }
-
-tee -quiet -variable log {read_sdc flow/constraints/dpd_views.sdc}
-set warnings [regexp -all -inline -line {^\[WARNING [A-Z]+-\d+\].*$} $log]
-if {[llength $warnings]} {
-  error "constraints: [join $warnings {; }]"
-}
-set_propagated_clock [all_clocks]
 
 # The view holds no derate, since write_timing_model sets them aside, and
 # the chip applies its own to the view's arcs. The block is compared the same

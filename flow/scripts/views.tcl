@@ -47,6 +47,9 @@ foreach name [dict keys $masters] {
 # ---------------------------------------------------------------------------
 # Parasitics
 # ---------------------------------------------------------------------------
+# The parasitics come before the constraints. A port load set later is
+# timed as the one that the parasitics were built with, and write_timing_model
+# then sets the loads aside, so each table starts from the block's own load.
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set routed 0
