@@ -1,0 +1,76 @@
+# ===========================================================================
+# final.tcl  Fill, netlist, parasitics and the merged GDS
+# ===========================================================================
+
+source flow/row/setup.tcl
+source flow/scripts/report.tcl
+
+read_db $::env(BUILD_DIR_ROW)/route/$::env(ROW_DESIGN_NAME)_route.odb
+prepare_design
+read_constraints
+
+set out  $::env(STAGE_DIR)
+set name $::env(ROW_DESIGN_NAME)
+
+# ---------------------------------------------------------------------------
+# Fill
+# ---------------------------------------------------------------------------
+filler_placement $::env(ROW_FILL_CELLS)
+global_connect
+check_placement -verbose
+check_supplies
+check_abutment
+
+# ---------------------------------------------------------------------------
+# Database, DEF and netlist
+# ---------------------------------------------------------------------------
+# Both are written ahead of extraction, which drops the router's patches
+write_db $out/${name}_final.odb
+write_def $out/${name}_final.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/${name}_final.v
+
+# ---------------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------------
+# The kit has one RC set, so one SPEF serves both corners
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/${name}_final.spef
+
+# ---------------------------------------------------------------------------
+# GDS
+# ---------------------------------------------------------------------------
+# The macro's own GDS replaces its abstract. KLayout reads the LEF files
+# named in the technology file, so a copy of the platform's names them by
+# absolute path.
+set fh [open $::env(PLATFORM_DIR)/KLayout/asap7.lyt]
+set tech [read $fh]
+close $fh
+set lefs {}
+foreach lef [list $::env(TECH_LEF) $::env(SC_LEF) $::env(ROW_MACRO_LEF)] {
+  append lefs "<lef-files>[file normalize $lef]</lef-files>"
+}
+regsub {<lef-files>.*?</lef-files>} $tech $lefs tech
+set fh [open $out/${name}.lyt w]
+puts -nonewline $fh $tech
+close $fh
+
+if {![file readable $::env(ROW_MACRO_GDS)]} {
+  error "final: macro GDS $::env(ROW_MACRO_GDS) is missing"
+}
+set ::env(GDS_ALLOW_EMPTY) $::env(ROW_GDS_ALLOW_EMPTY)
+exec klayout -zz \
+  -rd tech_file=$out/${name}.lyt \
+  -rd layer_map= \
+  -rd in_def=$out/${name}_final.def \
+  -rd design_name=$::env(ROW_DESIGN_TOP) \
+  -rd in_files=[join [list $::env(ROW_SC_GDS) $::env(ROW_MACRO_GDS)]] \
+  -rd seal_file= \
+  -rd out_file=$out/${name}_final.gds \
+  -r $::env(FLOW_HOME)/util/def2stream.py >& $out/gds.log
+puts "GDS: $out/${name}_final.gds"
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+save_image -width 1600 -display_option {Nets/Power false} $out/${name}_final.png
+report_stage final $out
