@@ -160,7 +160,11 @@ foreach pin $pins {
       if {[dict exists $attributes index_1]} {
         set index [dict get $attributes index_1]
       }
-      dict set tables [dict get $table name] [list $index [dict get $attributes values]]
+      set values [dict get $attributes values]
+      if {[llength $values] != max(1, [llength $index])} {
+        error "view: pin $port has a table of [llength $values] values on [llength $index] loads"
+      }
+      dict set tables [dict get $table name] [list $index $values]
     }
 
     switch -regexp -matchvar match -- $type {
@@ -415,8 +419,8 @@ puts "flat: [dict size $flat_arcs] arcs"
 # Linear in the load between the table's points, and beyond its ends
 proc table_value {table load} {
   lassign $table index values
-  if {[llength $index] < 2 || [llength $index] != [llength $values]} {
-    error "view: table of [llength $index] loads and [llength $values] values"
+  if {[llength $index] < 2} {
+    error "view: a clock-to-output table has [llength $index] loads"
   }
   set segment 0
   while {$segment < [llength $index] - 2 && $load > [lindex $index $segment+1]} {
