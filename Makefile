@@ -16,18 +16,19 @@ OPENROAD = openroad -threads $(THREADS) -no_init -exit
 RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place check early clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route final gds check early clean FORCE
 all: place
 
 # ---------------------------------------------------------------------------
 # Content stamps
 # ---------------------------------------------------------------------------
-# A stage reruns when the hash of its inputs, settings and command-line
-# overrides changes, never for a date alone. The stamp file is rewritten only
-# when the hash differs.
+# A stage reruns when the hash of its inputs, the settings that its scripts
+# read and the command-line overrides changes, never for a date alone. The
+# stamp file is rewritten only when the hash differs.
 define stamp
 	@mkdir -p $(STAMPS)
 	@sha256sum $(1) > $@.files
+	@python3 flow/scripts/stage_settings.py $(1) >> $@.files
 	@{ cat $@.files; echo '$(MAKEOVERRIDES)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
@@ -40,7 +41,7 @@ SYNTH_NETLIST = $(BUILD_DIR)/synth/$(DESIGN_NAME)_synth.v
 SYNTH_SOURCES = $(if $(SYNTH_FILES),$(SYNTH_FILES),$(RTL))
 
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,$(DESIGN_JSON) $(SYNTH_SOURCES) flow/config.mk flow/scripts/synth.tcl)
+	$(call stamp,$(DESIGN_JSON) $(SYNTH_SOURCES) flow/scripts/synth.tcl)
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(BUILD_DIR)/synth
@@ -55,7 +56,7 @@ synth: $(SYNTH_NETLIST)
 # ---------------------------------------------------------------------------
 # $(1) stage, $(2) input checkpoint. cts, route and final follow place the
 # same way, each with its own script under flow/scripts.
-OPENROAD_SCRIPTS = flow/config.mk flow/scripts/setup.tcl flow/scripts/report.tcl flow/scripts/scan_stitch.tcl $(SDC)
+OPENROAD_SCRIPTS = flow/scripts/setup.tcl flow/scripts/report.tcl flow/scripts/scan_stitch.tcl $(SDC)
 
 define openroad_stage
 $(STAMPS)/$(1).sha: $(2) FORCE
@@ -72,6 +73,29 @@ endef
 $(eval $(call openroad_stage,floorplan,$(SYNTH_NETLIST)))
 $(eval $(call openroad_stage,pdn,$(BUILD_DIR)/floorplan/$(DESIGN_NAME)_floorplan.odb))
 $(eval $(call openroad_stage,place,$(BUILD_DIR)/pdn/$(DESIGN_NAME)_pdn.odb))
+$(eval $(call openroad_stage,cts,$(BUILD_DIR)/place/$(DESIGN_NAME)_place.odb))
+$(eval $(call openroad_stage,grt,$(BUILD_DIR)/cts/$(DESIGN_NAME)_cts.odb))
+$(eval $(call openroad_stage,route,$(BUILD_DIR)/grt/$(DESIGN_NAME)_grt.odb))
+$(eval $(call openroad_stage,final,$(BUILD_DIR)/route/$(DESIGN_NAME)_route.odb))
+
+# ---------------------------------------------------------------------------
+# Stream-out
+# ---------------------------------------------------------------------------
+# The layer map's LEF paths count from the DEF's folder, so the map is made
+# there
+FINAL_DIR = $(BUILD_DIR)/final
+GDS       = $(FINAL_DIR)/$(DESIGN_NAME)_final.gds
+
+$(GDS): $(FINAL_DIR)/$(DESIGN_NAME)_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(FINAL_DIR)/klayout.lyt \
+	  --lef-files $(TECH_LEF) $(SC_LEF) $(SC_SLVT_LEF) $(MACRO_LEF) --reference-dir $(FINAL_DIR)
+	klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(FINAL_DIR)/$(DESIGN_NAME)_final.def \
+	  -rd in_files="$(GDS_FILES)" -rd config_file= -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(FINAL_DIR)/klayout.lyt -rm $(FLOW_HOME)/util/def2stream.py > $(FINAL_DIR)/gds.log 2>&1
+	@grep -i "error" $(FINAL_DIR)/gds.log && { rm -f $@; exit 1; } || true
+
+gds: $(GDS)
 
 # ---------------------------------------------------------------------------
 # Checks

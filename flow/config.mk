@@ -115,14 +115,16 @@ export CHECK_MAX_UTILIZATION = 0.65
 export CTS_WIRE_LAYER        = M5
 export CTS_ROOT_BUFFER       = BUFx12_ASAP7_75t_L
 export CTS_BUFFERS           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export CTS_CLUSTER_SIZE      = 20
-export CTS_CLUSTER_DIAMETER  = 40
+export CTS_CLUSTER_SIZE      = 30
+export CTS_CLUSTER_DIAMETER  = 60
+export CTS_BUFFER_DISTANCE   = 50
 export CTS_SRAM_CLOCK_PIN    = clk
 # SRAM clock pins lead their input registers by this much at SS
 export CTS_SRAM_LEAD_PS      = 50
 # Tap search: wire delay estimate and candidates timed on the pin
 export CTS_SRAM_WIRE_PS_UM   = 0.5
-export CTS_SRAM_TRIES        = 8
+export CTS_SRAM_TAP_RADIUS   = 40
+export CTS_SRAM_TRIES        = 4
 export CTS_SETUP_MARGIN      = 5
 export CTS_HOLD_MARGIN       = 8
 

@@ -76,7 +76,9 @@ def main(path, verbose):
     cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
     area = lambda inst: um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight())
     core_area = um(core.dx()) * um(core.dy())
-    utilization = sum(area(inst) for inst in block.getInsts()) / core_area
+    # Fill added after routing is not logic
+    filled = lambda inst: inst.getMaster().getName().startswith(("FILLER", "DECAP"))
+    utilization = sum(area(inst) for inst in block.getInsts() if not filled(inst)) / core_area
     target = float(setting("FP_UTILIZATION"))
     limit = float(setting("CHECK_MAX_UTILIZATION"))
     check.item(target <= utilization <= limit, "utilization between the start and the placement bound",
