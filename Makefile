@@ -16,7 +16,7 @@ OPENROAD = openroad -threads $(THREADS) -no_init -exit
 RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts grt route final gds check early clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route final gds check early own-checks insertion-bad clean FORCE
 all: place
 
 # ---------------------------------------------------------------------------
@@ -107,6 +107,13 @@ check: $(PLACED)
 
 early: $(PLACED)
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --early $(PLACED)
+
+# Project checks on the final macro, and the insertion check's bad input
+own-checks: $(GDS)
+	scripts/own_checks.sh $(BUILD_DIR)
+
+insertion-bad: $(PLACED)
+	tests/unit/clock/insertion_bad.sh
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -78,7 +78,10 @@ core_reset     After three CONTROL writes (odd apply count), core_rst_n is pulse
                neither INITIALIZED nor RUNNING (no command replayed, DR-06), the ring
                still answers, obs_out forwards a sample offered in the first cycle
                after the reset. INIT and RUN are written again and a second phase of
-               blocks is compared (its first publication is INIT's).
+               blocks is compared (its first publication is INIT's). A second core
+               reset comes while back-to-back frames hold the reload off, INIT is
+               written at once, and FLAGS must stay zero because the reload carries
+               no command.
 ring_reset     ring_rst_n is pulsed in mid-frame while blocks run. Publications go on
                unchanged and are all compared, registers read back their defaults,
                a frame in the first cycle after the reset is accepted, and a short
@@ -92,12 +95,19 @@ commands       RUN before INIT and INIT while running are refused with CMD_REFUS
                STOP lands in update 2 of a block of UPDATE_COUNT 6: the block is
                published after 2 updates. STOP followed within one update by INIT:
                INIT is refused and STOP acts. RUN resumes with the bank that stayed
-               full (DR-09, and a second command while one is pending).
+               full (DR-09, and a second command while one is pending). Each
+               CLEAR of a refused command is followed, one idle cycle later, by a
+               FLAGS read that must still show CMD_REFUSED, with the CLEARs started
+               on each ring-edge phase.
 alpha_ovf      Phase 1: LAMBDA = -1.0 makes alpha negative, every update is skipped,
                ALPHA_SKIP is set and the sets stay at INIT's. Phase 2 (CLEAR, STOP,
                INIT): DELTA_INV = 2^120 saturates products and sets OVERFLOW.
 limits         Blocks 0 and 1 at ALIGN_DELAY 1023 and UPDATE_COUNT 1, block 2 at
                ALIGN_DELAY 0 and UPDATE_COUNT 255 (taken as 238), sent one at a time.
+               LAMBDA is 2^-114, LAMBDA_INV 1.0, DELTA_INV 2^-110 and every tap
+               0x6666, so that every Booth row of the filter is used and flushed
+               operands meet small ones in the adders. Block 0 is made by hand and
+               leaves coefficients exactly half a Q3.15 unit from a word.
 recapture      Block 2 is first offered so that its window spans publication 2 and is
                discarded, then sent again after it. The model takes publication 2 as
                its w_cap, the set in force at its capture.

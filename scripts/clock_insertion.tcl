@@ -65,9 +65,11 @@ foreach clock {core_clk ring_clk} {
   set high -1e9
   set sum 0.0
   set worst ""
+  set unclocked 0
   foreach pin $pins {
     set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} {
+    if {![string is double -strict $arrival] || $arrival <= 0.0} {
+      incr unclocked
       continue
     }
     incr count
@@ -78,8 +80,8 @@ foreach clock {core_clk ring_clk} {
       set worst [get_full_name $pin]
     }
   }
+  verdict [expr {$unclocked == 0}] "$clock: $unclocked sinks without a clock arrival"
   if {$count == 0} {
-    verdict 0 "$clock: no sink with an arrival"
     continue
   }
   puts [format "%-9s sinks %6d  min %6.1f  mean %6.1f  max %6.1f ps  (%s)" \
