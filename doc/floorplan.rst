@@ -10,9 +10,8 @@ The floorplan places the eight SRAMs upright in columns along the north edge
 and leaves a logic band along the south edge for the port registers, the
 coefficient store and what the columns do not hold. ``flow/scripts/floorplan.tcl``
 finds every object by query and derives every coordinate from the die size,
-so the plan follows the synthesized area until the outline is fixed at RTL
-freeze. The figures below are those of the current synthesis (97,947 logic
-cells, LANES = 2).
+so the plan followed the synthesized area until the outline was fixed at RTL
+freeze. The figures below are those of the frozen netlist (LANES = 2).
 
 1 Outline
 =========
@@ -20,22 +19,22 @@ cells, LANES = 2).
 The core holds the synthesized cells and the macros at 53% starting
 utilization, in a die twice as wide as tall:
 
-* core area = (cells + macros) / 0.53 = (13,309 + 9,831) um2 / 0.53 = 43,660 um2
+* core area = (cells + macros) / 0.53 = (13,572 + 9,831) um2 / 0.53 = 44,157 um2
 * die height = sqrt(core area / 2) + 2 x 1.08 um, snapped to 0.864 um
 * die width = 2 x die height
 
 The snap makes the width a whole multiple of 1.728 um, which is 32 sites,
 36 M5 tracks and 27 M7 tracks, so abutted instances share one track grid.
 The core stands 1.08 um (20 sites, 4 rows) inside the die on every side,
-which keeps the 0.192 um pins and the ends of the straps apart. The current
-outline is given below.
+which keeps the 0.192 um pins and the ends of the straps apart. The outline,
+fixed at RTL freeze, is given below.
 
 ==========================  =====================
 Item                        Value
 ==========================  =====================
 Die                         300.672 x 150.336 um
 Core                        298.512 x 147.960 um
-Starting utilization        52.4%
+Starting utilization        53.0%
 South logic band            63.9 um high
 ==========================  =====================
 

@@ -496,12 +496,30 @@ rules where requests meet are given in the Boninite-DPD interface document.
 The outline, the SRAM columns, the regions between them, the pins and the
 power grid are derived in the Boninite-DPD floorplan document. In short, the
 die is twice as wide as tall and holds the synthesized cells and the eight
-SRAMs at 53% starting utilization (300.7 x 150.3 um at the current
-synthesis). Every SRAM is upright, in seven columns flush with the north
-edge, each lane between the two matrix banks that it uses, and a logic band
-along the south edge holds the port registers and the coefficient store. West
-and east pins share one band, each west pin exactly opposite its east
-partner. The outline is fixed at RTL freeze.
+SRAMs at 53% starting utilization. Every SRAM is upright, in seven columns
+flush with the north edge, each lane between the two matrix banks that it
+uses, and a logic band along the south edge holds the port registers and the
+coefficient store. West and east pins share one band, each west pin exactly
+opposite its east partner.
+
+The RTL is frozen at commit dfa1834, and the outline with it. The outline is
+given below.
+
+==============================  ====================
+Quantity                        Value
+==============================  ====================
+Die width                       300.672 um
+Die height                      150.336 um
+Die area                        45,201.8 um2
+Core (1.08 um margin)           298.512 x 147.960 um
+Synthesized cell area           13,571.9 um2
+SRAM area, eight macros         9,831 um2
+Starting utilization            53.0%
+==============================  ====================
+
+A later RTL change needs a reason from a report, a review or a failing test,
+and keeps this outline unless its cell area moves the utilization at the
+floorplan by more than one point.
 
 5.2 Clocking
 ------------
