@@ -19,11 +19,12 @@ ROW_VIEWS_IN = $(ROW_MACRO_LEF) $(ROW_MACRO_LIB_SS) $(ROW_MACRO_LIB_FF)
 # ---------------------------------------------------------------------------
 # Content stamps
 # ---------------------------------------------------------------------------
-# As for the macro: a stage reruns when the hash of its inputs, settings and
-# command-line overrides changes
+# As for the macro: a stage reruns when the hash of its inputs, the settings
+# that its scripts read and the command-line overrides changes
 define row_stamp
 	@mkdir -p $(ROW_STAMPS)
 	@sha256sum $(1) > $@.files
+	@python3 flow/scripts/stage_settings.py $(1) >> $@.files
 	@{ cat $@.files; echo '$(MAKEOVERRIDES)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: row $(notdir $@) changed"; fi
 endef
@@ -34,7 +35,7 @@ endef
 ROW_SYNTH_NETLIST = $(BUILD_DIR_ROW)/synth/$(ROW_DESIGN_NAME)_synth.v
 
 $(ROW_STAMPS)/synth.sha: FORCE
-	$(call row_stamp,$(ROW_DESIGN_JSON) $(ROW_RTL) flow/row/config.mk flow/row/synth.tcl)
+	$(call row_stamp,$(ROW_DESIGN_JSON) $(ROW_RTL) flow/row/synth.tcl)
 
 $(ROW_SYNTH_NETLIST): $(ROW_STAMPS)/synth.sha
 	@mkdir -p $(BUILD_DIR_ROW)/synth
@@ -46,7 +47,7 @@ row-synth: $(ROW_SYNTH_NETLIST)
 # OpenROAD stages, each from the previous checkpoint
 # ---------------------------------------------------------------------------
 # $(1) stage, $(2) input checkpoint, $(3) further inputs
-ROW_SCRIPTS = flow/config.mk flow/row/config.mk flow/row/setup.tcl flow/scripts/report.tcl $(ROW_SDC)
+ROW_SCRIPTS = flow/row/setup.tcl flow/scripts/report.tcl $(ROW_SDC)
 
 define row_stage
 $(ROW_STAMPS)/$(1).sha: $(2) FORCE
@@ -69,10 +70,16 @@ $(eval $(call row_stage,final,$(BUILD_DIR_ROW)/route/$(ROW_DESIGN_NAME)_route.od
 # ---------------------------------------------------------------------------
 # Flat timing of both levels
 # ---------------------------------------------------------------------------
+# Each level's sign-off run, where it has one, else the flows' own final
+# netlists and SPEF; ROW_FLAT_DPD_OUT and ROW_FLAT_ROW_OUT name other runs
 row-flat:
 	@mkdir -p $(BUILD_DIR_ROW)/flat
-	sta -threads $(ROW_THREADS) -no_init -no_splash -exit scripts/row_flat_timing.tcl > $(BUILD_DIR_ROW)/flat/flat.log 2>&1; \
-	  status=$$?; tail -n 60 $(BUILD_DIR_ROW)/flat/flat.log; exit $$status
+	ROW_FLAT_DIR=$(BUILD_DIR_ROW)/flat \
+	ROW_FLAT_ROW_NETLIST=$(BUILD_DIR_ROW)/final/$(ROW_DESIGN_NAME)_final.v \
+	ROW_FLAT_ROW_SPEF=$(BUILD_DIR_ROW)/final/$(ROW_DESIGN_NAME)_final.spef \
+	  sta -threads $(ROW_THREADS) -no_init -no_splash -exit scripts/row_flat_timing.tcl \
+	  > $(BUILD_DIR_ROW)/flat/flat.log 2>&1; \
+	  status=$$?; grep -v "^Warning" $(BUILD_DIR_ROW)/flat/flat.log; exit $$status
 
 row-clean:
 	rm -rf $(BUILD_DIR_ROW)

@@ -1,8 +1,8 @@
 # ===========================================================================
 # config.mk  Flow settings of the two-instance row, by stage
 # ===========================================================================
-# The kit settings (LEF, Liberty, cell bars) are the macro's, from
-# flow/config.mk. Every row setting carries the ROW_ prefix, so that one make
+# The kit settings (LEF, Liberty, cell bars, fill, GDS) are the macro's,
+# from flow/config.mk. Every row setting carries the ROW_ prefix, so that one make
 # session can build both levels.
 
 # ---------------------------------------------------------------------------
@@ -73,12 +73,3 @@ export ROW_CAP_MARGIN        = 20
 export ROW_ROUTE_MIN_LAYER   = M2
 export ROW_ROUTE_MAX_LAYER   = M7
 export ROW_ROUTE_ADJUST      = 0.25
-
-# ---------------------------------------------------------------------------
-# Final
-# ---------------------------------------------------------------------------
-# Plain fill only: decap cells placed after routing can break spacing to wires
-export ROW_FILL_CELLS        = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
-export ROW_SC_GDS            = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
-# The SRAMs inside the macro have no layout of their own
-export ROW_GDS_ALLOW_EMPTY   = fakeram.*

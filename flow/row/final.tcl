@@ -15,7 +15,7 @@ set name $::env(ROW_DESIGN_NAME)
 # ---------------------------------------------------------------------------
 # Fill
 # ---------------------------------------------------------------------------
-filler_placement $::env(ROW_FILL_CELLS)
+filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 check_supplies
@@ -39,9 +39,9 @@ write_spef $out/${name}_final.spef
 # ---------------------------------------------------------------------------
 # GDS
 # ---------------------------------------------------------------------------
-# The macro's own GDS replaces its abstract. KLayout reads the LEF files
-# named in the technology file, so a copy of the platform's names them by
-# absolute path.
+# The macro's own GDS replaces its abstract, and the SRAMs inside it stay
+# empty (GDS_ALLOW_EMPTY). KLayout reads the LEF files named in the
+# technology file, so a copy of the platform's names them by absolute path.
 set fh [open $::env(PLATFORM_DIR)/KLayout/asap7.lyt]
 set tech [read $fh]
 close $fh
@@ -57,13 +57,12 @@ close $fh
 if {![file readable $::env(ROW_MACRO_GDS)]} {
   error "final: macro GDS $::env(ROW_MACRO_GDS) is missing"
 }
-set ::env(GDS_ALLOW_EMPTY) $::env(ROW_GDS_ALLOW_EMPTY)
 exec klayout -zz \
   -rd tech_file=$out/${name}.lyt \
   -rd layer_map= \
   -rd in_def=$out/${name}_final.def \
   -rd design_name=$::env(ROW_DESIGN_TOP) \
-  -rd in_files=[join [list $::env(ROW_SC_GDS) $::env(ROW_MACRO_GDS)]] \
+  -rd in_files=[join [list {*}$::env(GDS_FILES) $::env(ROW_MACRO_GDS)]] \
   -rd seal_file= \
   -rd out_file=$out/${name}_final.gds \
   -r $::env(FLOW_HOME)/util/def2stream.py >& $out/gds.log

@@ -1,0 +1,321 @@
+# ===========================================================================
+# row_flat_timing.tcl  Flat timing of the row through both levels
+# ===========================================================================
+# Run from the project's root by make row-flat, which sets the kit's Liberty
+# lists in the environment
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set modes {func shift capture}
+set report_dir [setting ROW_FLAT_DIR build/row/flat]
+file mkdir $report_dir
+
+# ---------------------------------------------------------------------------
+# Every mode in its own session
+# ---------------------------------------------------------------------------
+# The mode's SDC holds for the whole session, so a session runs one mode,
+# and this one starts a session for each
+if {![info exists ::env(ROW_FLAT_MODE)]} {
+  set failed {}
+  foreach mode $modes {
+    set ::env(ROW_FLAT_MODE) $mode
+    set status [catch {
+      exec sta -no_init -no_splash -exit -threads [setting ROW_THREADS 2] [info script] >@ stdout 2>@ stderr
+    }]
+    if {$status} {
+      lappend failed $mode
+    }
+  }
+  unset ::env(ROW_FLAT_MODE)
+  puts ""
+  puts "Flat timing of the row: [expr {[llength $failed] ? "FAIL in [join $failed {, }]" : "PASS in every mode"}]"
+  exit [expr {[llength $failed] ? 1 : 0}]
+}
+
+set mode $::env(ROW_FLAT_MODE)
+set rpt  $report_dir/$mode.rpt
+close [open $rpt w]
+
+# Stops the session with exit 1 and the reason
+proc fail {reason} {
+  puts "FLAT $::mode: FAIL, $reason"
+  exit 1
+}
+
+# Runs a command, appends its output to the mode's report, and returns it
+proc section {title command} {
+  sta::redirect_string_begin
+  set status [catch {uplevel 1 $command} message]
+  set text [sta::redirect_string_end]
+  set fh [open $::rpt a]
+  puts $fh "\n=== $title\n$text"
+  close $fh
+  if {$status} {
+    fail "$title: $message"
+  }
+  return $text
+}
+
+# ---------------------------------------------------------------------------
+# Netlists and parasitics of both levels
+# ---------------------------------------------------------------------------
+# Each level's sign-off run, where it has written its final netlist, else the
+# flow's own final netlist and SPEF
+proc level_views {level out netlist spef} {
+  if {[file readable $out/layout/final.v]} {
+    set views [dict create source "sign-off run $out" netlist $out/layout/final.v]
+    foreach corner {ss ff} {
+      set found [glob -nocomplain -directory $out/parasitics -types f "{$corner,[string toupper $corner]}*.spef"]
+      if {[llength $found] != 1} {
+        fail "$level: [llength $found] SPEF files for corner $corner under $out/parasitics"
+      }
+      dict set views $corner [lindex $found 0]
+    }
+  } else {
+    set views [dict create source "flow's final netlist" netlist $netlist ss $spef ff $spef]
+  }
+  foreach key {netlist ss ff} {
+    if {![file readable [dict get $views $key]]} {
+      fail "$level: [dict get $views $key] is missing"
+    }
+  }
+  puts [format "%-5s %s: %s, SPEF %s" $level [dict get $views source] [dict get $views netlist] [dict get $views ss]]
+  return $views
+}
+
+set macro [level_views macro [setting ROW_FLAT_DPD_OUT build/signoff/dpd] \
+  [setting ROW_FLAT_DPD_NETLIST build/dpd/final/dpd_final.v] \
+  [setting ROW_FLAT_DPD_SPEF build/dpd/final/dpd_final.spef]]
+set row [level_views row [setting ROW_FLAT_ROW_OUT build/signoff/row] \
+  [setting ROW_FLAT_ROW_NETLIST build/row/final/row_final.v] \
+  [setting ROW_FLAT_ROW_SPEF build/row/final/row_final.spef]]
+
+# ---------------------------------------------------------------------------
+# Libraries
+# ---------------------------------------------------------------------------
+define_corners ss ff
+foreach corner {ss ff} {
+  set name [string toupper $corner]
+  foreach variable [list ${name}_LIB ${name}_SLVT_LIB MACRO_LIB] {
+    if {![info exists ::env($variable)]} {
+      if {$variable eq "${name}_SLVT_LIB"} {
+        continue
+      }
+      fail "$variable is not set; run through make row-flat"
+    }
+    foreach lib $::env($variable) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Link
+# ---------------------------------------------------------------------------
+# The row's netlist comes first, so that the macro's netlist defines the
+# instances' module whatever the row's file holds for it. Only cells with no
+# logic (taps, fill) may stay unlinked.
+read_verilog [dict get $row netlist]
+read_verilog [dict get $macro netlist]
+set log [section link {link_design boninite_row}]
+foreach {- cell} [regexp -all -inline {module (\S+) not found} $log] {
+  if {![string match TAPCELL* $cell] && ![string match FILLER* $cell] && ![string match DECAP* $cell]} {
+    fail "link: no Liberty or module for $cell"
+  }
+}
+set instances [get_cells -filter "ref_name == boninite_dpd"]
+if {[llength $instances] != 2} {
+  fail "[llength $instances] instances of boninite_dpd in the row"
+}
+foreach inst $instances {
+  if {![get_property $inst is_hierarchical]} {
+    fail "[get_full_name $inst] is not linked to the macro's netlist"
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------------
+# The row's SPEF comes first. Each macro's SPEF then adds its side of every
+# net that crosses the instance's boundary to the row's network of that net,
+# where a later top-level read would replace it.
+section parasitics {
+  foreach corner {ss ff} {
+    read_spef -name $corner -corner $corner [dict get $row $corner]
+    foreach inst $instances {
+      read_spef -name $corner -corner $corner -path [get_full_name $inst] [dict get $macro $corner]
+    }
+  }
+}
+
+# A driver without parasitics fails unless its net has no load, such as an
+# unused SRAM output
+foreach corner {ss ff} {
+  set annotation [section "parasitic annotation, $corner" {report_parasitic_annotation -name $corner -report_unannotated}]
+  if {![regexp {Found (\d+) unannotated drivers.\n(.*)Found (\d+) partially unannotated drivers} $annotation -> count list partial]} {
+    fail "the parasitic annotation report was not understood"
+  }
+  set loaded 0
+  foreach name [split [string trim $list] \n] {
+    set pin [get_pins -quiet [string trim $name]]
+    if {![llength $pin]} {
+      set pin [get_ports -quiet [string trim $name]]
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      incr loaded
+    }
+  }
+  if {$loaded || $partial} {
+    fail "$corner: $loaded loaded drivers without parasitics and $partial partly without, see $rpt"
+  }
+  puts "Parasitics $corner: [expr {$count - $loaded}] drivers without a load left unannotated"
+}
+
+# ---------------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------------
+# The row's SDC for the mode, with the clocks propagated as sign-off does
+set ::clock_tree_built 1
+set sdc flow/constraints/row_$mode.sdc
+if {![file readable $sdc]} {
+  fail "$sdc is missing"
+}
+set log [section "constraints $sdc" {read_sdc $sdc}]
+if {[regexp -line {^Warning.*$} $log warning]} {
+  fail "$sdc: $warning"
+}
+
+# The macro's own constraints that reach inside each instance, as its SDC
+# states them. Every path between the clocks ends on a synchronizer or on a
+# register that one qualifies, so it is bounded by one receiving period with
+# no hold check. The SRAMs have a typical view only and take 10%.
+set core_period [get_property [get_clocks core_clk] period]
+set ring_period [get_property [get_clocks ring_clk] period]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+
+set coverage [section "constraint coverage" {check_setup -verbose}]
+if {[regexp -line {^Warning.*$} $coverage warning]} {
+  fail "check_setup: $warning"
+}
+
+# ---------------------------------------------------------------------------
+# Slack
+# ---------------------------------------------------------------------------
+# Worst slack of the paths through pins, or of all paths
+proc worst {min_max scene {through {}}} {
+  set args [list -path_delay $min_max -scenes $scene -group_path_count 1 -sort_by_slack]
+  if {[llength $through]} {
+    lappend args -through $through
+  }
+  set paths [find_timing_paths {*}$args]
+  if {![llength $paths]} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set results {}
+section "setup at SS" {
+  report_checks -path_delay max -scenes ss -group_path_count 10 -format end -digits 1
+  report_checks -path_delay max -scenes ss -group_path_count 1 -digits 1
+}
+section "hold at FF" {
+  report_checks -path_delay min -scenes ff -group_path_count 10 -format end -digits 1
+  report_checks -path_delay min -scenes ff -group_path_count 1 -digits 1
+}
+lappend results "all paths" setup [worst max ss] hold [worst min ff]
+
+# Abutted paths: from the west instance's east pins into the east instance.
+# The seam pins are the outputs of one instance whose nets reach the other,
+# which also tells west from east.
+proc seam_pins {from to} {
+  set found {}
+  foreach pin [get_pins -of_objects $from -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} {
+      continue
+    }
+    foreach other [get_pins -quiet -of_objects $net] {
+      if {[string match "[get_full_name $to]/*" [get_full_name $other]]} {
+        regexp {/([a-z]+_out)} [get_full_name $pin] -> group
+        dict lappend found $group $pin
+        break
+      }
+    }
+  }
+  return $found
+}
+
+lassign $instances west east
+set seam [seam_pins $west $east]
+if {![dict size $seam]} {
+  lassign $instances east west
+  set seam [seam_pins $west $east]
+}
+if {![dict size $seam] || [dict size [seam_pins $east $west]]} {
+  fail "the instances do not meet at one seam, west to east"
+}
+puts "Seam: [get_full_name $west] to [get_full_name $east], [join [dict keys $seam] {, }]"
+dict for {group pins} $seam {
+  section "abutted $group, setup at SS" {
+    report_checks -through $pins -path_delay max -scenes ss -group_path_count 1 -digits 1
+  }
+  section "abutted $group, hold at FF" {
+    report_checks -through $pins -path_delay min -scenes ff -endpoint_path_count 1 -group_path_count 5 -format end -digits 1
+    report_checks -through $pins -path_delay min -scenes ff -group_path_count 1 -digits 1
+  }
+  # A group that the mode's case analysis holds constant has no path, as
+  # scan_out outside shift
+  set constant 1
+  foreach pin $pins {
+    if {[sta::pin_sim_logic_value $pin] ni {0 1}} {
+      set constant 0
+    }
+  }
+  set name "abutted $group ([llength $pins] pins)"
+  if {$constant} {
+    lappend results $name setup constant hold constant
+  } else {
+    lappend results $name setup [worst max ss $pins] hold [worst min ff $pins]
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Verdict
+# ---------------------------------------------------------------------------
+set negative 0
+set lines [list [format "%-30s %12s %12s" "Paths, mode $mode" "Setup SS ps" "Hold FF ps"]]
+foreach {name - setup - hold} $results {
+  set shown {}
+  foreach value [list $setup $hold] {
+    if {$value eq "constant"} {
+      lappend shown $value
+      continue
+    }
+    if {$value eq "" || $value < 0} {
+      incr negative
+    }
+    lappend shown [expr {$value eq "" ? "none" : [format %.1f $value]}]
+  }
+  lappend lines [format "%-30s %12s %12s" $name {*}$shown]
+}
+set fh [open $rpt a]
+puts $fh "\n=== summary\n[join $lines \n]"
+close $fh
+puts [join $lines \n]
+
+if {$negative} {
+  fail "$negative negative or missing slacks, see $rpt"
+}
+puts "FLAT $mode: PASS"
