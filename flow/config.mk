@@ -121,10 +121,14 @@ export CTS_BUFFER_DISTANCE   = 50
 export CTS_SRAM_CLOCK_PIN    = clk
 # SRAM clock pins lead their input registers by this much at SS
 export CTS_SRAM_LEAD_PS      = 50
-# Tap search: wire delay estimate and candidates timed on the pin
-export CTS_SRAM_WIRE_PS_UM   = 0.5
-export CTS_SRAM_TAP_RADIUS   = 40
-export CTS_SRAM_TRIES        = 4
+# Tap buffer at each SRAM clock pin, and the search for the net it hangs on:
+# delay estimates, reach, and candidates timed on the pin
+export CTS_SRAM_TAP_BUFFER   = BUFx12_ASAP7_75t_L
+export CTS_SRAM_TAP_OFFSET   = 2.0
+export CTS_SRAM_WIRE_PS_UM   = 0.4
+export CTS_SRAM_BUFFER_PS    = 25
+export CTS_SRAM_TAP_RADIUS   = 150
+export CTS_SRAM_TRIES        = 3
 export CTS_SETUP_MARGIN      = 5
 export CTS_HOLD_MARGIN       = 8
 
@@ -153,10 +157,9 @@ export DRT_SEED              = 42
 # ---------------------------------------------------------------------------
 # Fill and stream-out
 # ---------------------------------------------------------------------------
-export FILL_CELLS            = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
-                               DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-                               DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L \
-                               DECAPx10_ASAP7_75t_L
+# Fill after routing is filler cells only: decap cells there can break the
+# spacing to wires already drawn
+export FILL_CELLS            = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 export GDS_FILES             = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
                                $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 # The kit's SRAMs are abstracts with no layout

@@ -29,7 +29,7 @@ report_stage grt_before_repair $out
 # ---------------------------------------------------------------------------
 global_route -start_incremental
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -sequence "unbuffer,vt_swap,sizeup,swap,buffer"
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
