@@ -45,3 +45,13 @@ sdc = ["flow/constraints/row_shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["flow/constraints/row_capture.sdc"]
+
+# ---------------------------------------------------------------------------
+# Asynchronous inputs
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_west.core_rst_n", "u_east.core_rst_n", "u_west.ring_rst_n", "u_east.ring_rst_n"]
+modes = ["func"]
+reason = "each reset pin reaches both instances through one port buffer and nothing else, and each instance enters it into its own two-flop synchronizer, which the instance's sign-off checks as a reset crossing"
