@@ -2,7 +2,7 @@
 # ===========================================================================
 # views_bad.sh  View check must fail on broken views
 # ===========================================================================
-# Usage: make views-bad (the SS view must have been built)
+# Usage: make views-bad
 
 set -eu
 cd "$(dirname "$0")/../../.."
