@@ -46,9 +46,9 @@
   },
   "spec": "doc/specification.rst",
   "model": "tests/model/dpd_model.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128"],
+  "macros": ["fakeram_256x64", "fakeram_256x128", "boninite_dpd"],
   "platform": "asap7",
-  "flow": null,
+  "flow": {"config": "flow/row/config.mk", "sdc": ["flow/constraints/row_func.sdc"]},
   "goal": null,
   "lineage": {"kind": "own", "documents": []}
 }
