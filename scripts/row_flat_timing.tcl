@@ -139,18 +139,90 @@ foreach inst $instances {
 }
 
 # ---------------------------------------------------------------------------
+# Seam
+# ---------------------------------------------------------------------------
+# The seam pins are the outputs of one instance whose nets reach the other,
+# which also tells west from east. Each is kept with its partner.
+proc seam_pins {from to} {
+  set found {}
+  foreach pin [get_pins -of_objects $from -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} {
+      continue
+    }
+    foreach other [get_pins -quiet -of_objects $net] {
+      if {[string match "[get_full_name $to]/*" [get_full_name $other]]} {
+        regexp {/([a-z]+_out)} [get_full_name $pin] -> group
+        dict lappend found $group [list $pin $other $net]
+        break
+      }
+    }
+  }
+  return $found
+}
+
+lassign $instances west east
+set seam [seam_pins $west $east]
+if {![dict size $seam]} {
+  lassign $instances east west
+  set seam [seam_pins $west $east]
+}
+if {![dict size $seam] || [dict size [seam_pins $east $west]]} {
+  fail "the instances do not meet at one seam, west to east"
+}
+puts "Seam: [get_full_name $west] to [get_full_name $east], [join [dict keys $seam] {, }]"
+
+# A seam net has no wire, because its two pins touch, so no SPEF holds it.
+# This one joins each pair by a resistor of a milliohm, and a macro's SPEF
+# then adds its own side of the net on either end.
+set seam_spef $report_dir/seam_$mode.spef
+set fh [open $seam_spef w]
+foreach line {
+  {*SPEF "ieee 1481-1999"}
+  {*DESIGN "boninite_row"}
+  {*DATE ""}
+  {*VENDOR ""}
+  {*PROGRAM "row_flat_timing.tcl"}
+  {*VERSION ""}
+  {*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"}
+  {*DIVIDER /}
+  {*DELIMITER :}
+  {*BUS_DELIMITER []}
+  {*T_UNIT 1 NS}
+  {*C_UNIT 1 PF}
+  {*R_UNIT 1 OHM}
+  {*L_UNIT 1 HENRY}
+} {
+  puts $fh $line
+}
+dict for {group pairs} $seam {
+  foreach pair $pairs {
+    lassign $pair from to net
+    set from_node [regsub {/} [get_full_name $from] :]
+    set to_node [regsub {/} [get_full_name $to] :]
+    set name [regsub -all {([^\\])([\[\]])} [get_full_name $net] {\1\\\2}]
+    puts $fh "\n*D_NET $name 0\n*CONN\n*I $from_node O\n*I $to_node I\n*RES\n1 $from_node $to_node 0.001\n*END"
+  }
+}
+close $fh
+
+# ---------------------------------------------------------------------------
 # Parasitics
 # ---------------------------------------------------------------------------
-# The row's SPEF comes first. Each macro's SPEF then adds its side of every
-# net that crosses the instance's boundary to the row's network of that net,
-# where a later top-level read would replace it.
-section parasitics {
+# The row's SPEF and the seam's come first. Each macro's SPEF then adds its
+# side of every net that crosses the instance's boundary to the row's network
+# of that net, where a later top-level read would replace it.
+set log [section parasitics {
   foreach corner {ss ff} {
     read_spef -name $corner -corner $corner [dict get $row $corner]
+    read_spef -name $corner -corner $corner $seam_spef
     foreach inst $instances {
       read_spef -name $corner -corner $corner -path [get_full_name $inst] [dict get $macro $corner]
     }
   }
+}]
+if {[regexp -line {^Warning.*seam_.*$} $log warning]} {
+  fail "seam parasitics: $warning"
 }
 
 # A driver without parasitics fails unless its net has no load, such as an
@@ -236,38 +308,11 @@ section "hold at FF" {
 }
 lappend results "all paths" setup [worst max ss] hold [worst min ff]
 
-# Abutted paths: from the west instance's east pins into the east instance.
-# The seam pins are the outputs of one instance whose nets reach the other,
-# which also tells west from east.
-proc seam_pins {from to} {
-  set found {}
-  foreach pin [get_pins -of_objects $from -filter "direction == output"] {
-    set net [get_nets -quiet -of_objects $pin]
-    if {![llength $net]} {
-      continue
-    }
-    foreach other [get_pins -quiet -of_objects $net] {
-      if {[string match "[get_full_name $to]/*" [get_full_name $other]]} {
-        regexp {/([a-z]+_out)} [get_full_name $pin] -> group
-        dict lappend found $group $pin
-        break
-      }
-    }
+dict for {group pairs} $seam {
+  set pins {}
+  foreach pair $pairs {
+    lappend pins [lindex $pair 0]
   }
-  return $found
-}
-
-lassign $instances west east
-set seam [seam_pins $west $east]
-if {![dict size $seam]} {
-  lassign $instances east west
-  set seam [seam_pins $west $east]
-}
-if {![dict size $seam] || [dict size [seam_pins $east $west]]} {
-  fail "the instances do not meet at one seam, west to east"
-}
-puts "Seam: [get_full_name $west] to [get_full_name $east], [join [dict keys $seam] {, }]"
-dict for {group pins} $seam {
   section "abutted $group, setup at SS" {
     report_checks -through $pins -path_delay max -scenes ss -group_path_count 1 -digits 1
   }
@@ -276,12 +321,19 @@ dict for {group pins} $seam {
     report_checks -through $pins -path_delay min -scenes ff -group_path_count 1 -digits 1
   }
   # A group that the mode's case analysis holds constant has no path, as
-  # scan_out outside shift
+  # scan_out outside shift. The value is the leaf driver's, since a
+  # hierarchical pin carries none.
   set constant 1
-  foreach pin $pins {
-    if {[sta::pin_sim_logic_value $pin] ni {0 1}} {
-      set constant 0
+  foreach pair $pairs {
+    set pins_of_net [[lindex $pair 2] connected_pin_iterator]
+    while {[$pins_of_net has_next]} {
+      set pin [$pins_of_net next]
+      if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "output" &&
+          [sta::pin_sim_logic_value $pin] ni {0 1}} {
+        set constant 0
+      }
     }
+    $pins_of_net finish
   }
   set name "abutted $group ([llength $pins] pins)"
   if {$constant} {

@@ -120,6 +120,20 @@ detailed_placement
 check_placement -verbose
 check_abutment
 
+# Legalization may move a clock buffer. The two branches must stay mirror
+# images within a micron.
+foreach clock $::env(ROW_CLOCKS) {
+  lassign [center [[$block findInst ${clock}_root] getBBox]] root
+  lassign [center [[$block findInst ${clock}_branch_west] getBBox]] west_x
+  lassign [center [[$block findInst ${clock}_branch_east] getBBox]] east_x
+  set offset [expr {($root - $west_x) - ($east_x - $root)}]
+  puts [format "Clock %s: root at x %.3f um, branches %.3f and %.3f um away" \
+    $clock $root [expr {$root - $west_x}] [expr {$east_x - $root}]]
+  if {abs($offset) > 1.0} {
+    error "place: the $clock branches differ by [format %.3f $offset] um"
+  }
+}
+
 # New cells join the supply nets
 global_connect
 check_supplies
