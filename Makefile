@@ -16,7 +16,7 @@ OPENROAD = openroad -threads $(THREADS) -no_init -exit
 RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts grt route final gds check early own-checks insertion-bad clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco final gds check early own-checks insertion-bad clean FORCE
 all: place
 
 # ---------------------------------------------------------------------------
@@ -76,7 +76,8 @@ $(eval $(call openroad_stage,place,$(BUILD_DIR)/pdn/$(DESIGN_NAME)_pdn.odb))
 $(eval $(call openroad_stage,cts,$(BUILD_DIR)/place/$(DESIGN_NAME)_place.odb))
 $(eval $(call openroad_stage,grt,$(BUILD_DIR)/cts/$(DESIGN_NAME)_cts.odb))
 $(eval $(call openroad_stage,route,$(BUILD_DIR)/grt/$(DESIGN_NAME)_grt.odb))
-$(eval $(call openroad_stage,final,$(BUILD_DIR)/route/$(DESIGN_NAME)_route.odb))
+$(eval $(call openroad_stage,eco,$(BUILD_DIR)/route/$(DESIGN_NAME)_route.odb))
+$(eval $(call openroad_stage,final,$(BUILD_DIR)/eco/$(DESIGN_NAME)_eco.odb))
 
 # ---------------------------------------------------------------------------
 # Stream-out
@@ -107,6 +108,9 @@ check: $(PLACED)
 
 early: $(PLACED)
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --early $(PLACED)
+
+# Hand-off views and their agreement check
+include flow/views.mk
 
 # Project checks on the final macro, and the insertion check's bad input
 own-checks: $(GDS)

@@ -155,6 +155,13 @@ export DRT_END_ITERATION     = 64
 export DRT_SEED              = 42
 
 # ---------------------------------------------------------------------------
+# ECO on the routed macro
+# ---------------------------------------------------------------------------
+# Rounds of LVT-to-SLVT swaps, each over the worst failing paths
+export ECO_ROUNDS            = 4
+export ECO_PATHS             = 400
+
+# ---------------------------------------------------------------------------
 # Fill and stream-out
 # ---------------------------------------------------------------------------
 # Fill after routing is filler cells only: decap cells there can break the

@@ -5,7 +5,7 @@
 source $::env(FLOW_DIR)/scripts/setup.tcl
 source $::env(FLOW_DIR)/scripts/report.tcl
 
-read_db $::env(BUILD_DIR)/route/$::env(DESIGN_NAME)_route.odb
+read_db $::env(BUILD_DIR)/eco/$::env(DESIGN_NAME)_eco.odb
 prepare_design
 set ::clock_tree_built 1
 read_constraints

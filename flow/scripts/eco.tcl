@@ -1,0 +1,85 @@
+# ===========================================================================
+# eco.tcl  Threshold-voltage swaps on the routed macro
+# ===========================================================================
+
+source $::env(FLOW_DIR)/scripts/setup.tcl
+source $::env(FLOW_DIR)/scripts/report.tcl
+
+read_db $::env(BUILD_DIR)/route/$::env(DESIGN_NAME)_route.odb
+prepare_design
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+set out $::env(STAGE_DIR)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/eco_before.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $out/eco_before.spef
+}
+report_stage eco_before $out
+
+# ---------------------------------------------------------------------------
+# Swaps
+# ---------------------------------------------------------------------------
+# The repair's own threshold-voltage move swaps nothing in this kit, so the
+# logic cells on each failing setup path are swapped from LVT to the SLVT
+# cell of the same footprint by hand. The two flavours share every pin
+# shape, so the routing stays as it is and only the GDS changes. Flops,
+# latches, clock gates and clock buffers stay LVT.
+proc swap_candidates {paths} {
+  set found {}
+  foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count $paths \
+                      -endpoint_path_count 1 -slack_max 0.0] {
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF|DLL|ICG|TAP|FILLER|DECAP)} $master] ||
+          [string match clk* [$inst getName]] || [string match delaybuf* [$inst getName]] ||
+          [string match sram_clock_buffer* [$inst getName]]} {
+        continue
+      }
+      if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
+        dict set found [$inst getName] $base
+      }
+    }
+  }
+  return $found
+}
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set total 0
+for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
+  if {[sta::worst_slack -scene ss -max] >= 0.0} {
+    break
+  }
+  set swaps [swap_candidates $::env(ECO_PATHS)]
+  set count 0
+  dict for {name base} $swaps {
+    # Only cells whose SLVT view is read: inverters and buffers stay LVT
+    set master [$db findMaster ${base}_ASAP7_75t_SL]
+    if {$master eq "NULL" || [llength [get_lib_cells -quiet */${base}_ASAP7_75t_SL]] == 0} {
+      continue
+    }
+    [$block findInst $name] swapMaster $master
+    incr count
+  }
+  incr total $count
+  puts [format "eco round %d: %d cells to SLVT, WNS %.1f ps" $round $count [sta::worst_slack -scene ss -max]]
+  if {$count == 0} {
+    break
+  }
+}
+puts "eco: $total cells swapped to SLVT"
+
+# ---------------------------------------------------------------------------
+# Checkpoint and reports
+# ---------------------------------------------------------------------------
+write_db $out/$::env(DESIGN_NAME)_eco.odb
+report_stage eco $out
