@@ -6,3 +6,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,note
 05,place,-2.1,-2.1,-11.8,n/a,n/a,15495,57.3,setup repair at placement and stitched scan chains; the stage stopped at the congestion estimate
 06,place,-2.1,-2.1,-11.8,0,n/a,15494.5,57.3,CI script from a fresh clone of d4a4dfe with stitched chains and setup repair; seven steps pass in 53 minutes
 07,place,-2.1,-2.1,-11.8,n/a,n/a,15494.5,57.3,scan shift through eight chains and four-state reset simulation on run 05's placed netlist; both pass
+08,cts trial,n/a,n/a,n/a,n/a,n/a,n/a,n/a,four clock-tree trials on run 02's placement; insertion at SS 425 to 437 ps; trial B taken
+09,cts,-38.0,-180.0,6.2,n/a,n/a,16806.7,60.3,clock trees with SRAM taps 20 to 49 ps ahead; core_clk insertion 464 ps; 12272 hold buffers
+10,grt,-41.5,-874.3,7.7,0,n/a,16901.9,60.5,global route without overflow; repair swapped no SLVT; a hand SLVT swap trial reached TNS -70.4 ps
