@@ -57,9 +57,11 @@ estimate_parasitics -placement
 # SRAM clock taps
 # ---------------------------------------------------------------------------
 # Each SRAM's flat 50 ps hold on its inputs is met mostly by clocking the
-# SRAM ahead of the registers that drive it. Its clock pin goes onto the net
-# of its own (ungated) tree whose arrival at SS lies nearest the mean arrival
-# of those registers less CTS_SRAM_LEAD_PS, the nearest driver breaking ties.
+# SRAM ahead of the registers that drive it. A buffer placed at the SRAM's
+# clock pin is hung on the net of the SRAM's own (ungated) tree that brings
+# the pin nearest the mean arrival of those registers less CTS_SRAM_LEAD_PS.
+# Leaf nets arrive too late once the SRAM's pin load and wire are on them, so
+# the taps come from the levels above.
 proc driver_iterm {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -107,6 +109,7 @@ proc input_registers {inst} {
 }
 
 # Nets below a root through tree buffers only, never through a clock gate
+# or an earlier tap
 proc tree_nets {root} {
   set nets [list $root]
   set queue [list $root]
@@ -115,7 +118,8 @@ proc tree_nets {root} {
     set queue [lrange $queue 1 end]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]] ||
+          [string match sram_clock_buffer* [$inst getName]]} {
         continue
       }
       set next [[$inst findITerm Y] getNet]
@@ -128,13 +132,10 @@ proc tree_nets {root} {
   return $nets
 }
 
-# Candidates are drivers within CTS_SRAM_TAP_RADIUS of the pin, so that the
-# tap wire stays short and leaves the rest of the net's subtree in time. They
-# are ranked by arrival plus a wire estimate, and the first few are timed on
-# the pin with the parasitics estimated again, since the estimate of the
-# changed net is not updated in place.
-set lead [expr {double($::env(CTS_SRAM_LEAD_PS))}]
-set dbu  [$block getDbUnitsPerMicron]
+set lead   [expr {double($::env(CTS_SRAM_LEAD_PS))}]
+set dbu    [$block getDbUnitsPerMicron]
+set master [[ord::get_db] findMaster $::env(CTS_SRAM_TAP_BUFFER)]
+set index  0
 set sram_rows {}
 dict for {inst root} $sram_nets {
   set registers [input_registers $inst]
@@ -147,6 +148,24 @@ dict for {inst root} $sram_nets {
   set clock_pin [pin_name $clock_iterm]
   lassign [$clock_iterm getAvgXY] -> px py
 
+  # Tap buffer just outside the pin edge, legalized later
+  set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
+  set tap [odb::dbNet_create $block sram_clock_$index]
+  [$buffer findITerm Y] connect $tap
+  $clock_iterm connect $tap
+  set offset [expr {round($::env(CTS_SRAM_TAP_OFFSET) * $dbu)}]
+  set box [$inst getBBox]
+  if {$px > ([$box xMin] + [$box xMax]) / 2} {
+    set bx [expr {$px + $offset}]
+  } else {
+    set bx [expr {$px - $offset - [$master getWidth]}]
+  }
+  $buffer setLocation $bx [expr {$py - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  set input [$buffer findITerm A]
+  incr index
+
+  # Candidates ranked by driver arrival, wire and buffer estimates
   set ranked {}
   foreach net [tree_nets $root] {
     set driver [driver_iterm $net]
@@ -158,19 +177,22 @@ dict for {inst root} $sram_nets {
     if {$distance > $::env(CTS_SRAM_TAP_RADIUS)} {
       continue
     }
-    set estimate [expr {[arrival_ps [pin_name $driver]] + $::env(CTS_SRAM_WIRE_PS_UM) * $distance}]
+    set estimate [expr {[arrival_ps [pin_name $driver]] + $::env(CTS_SRAM_WIRE_PS_UM) * $distance +
+                        $::env(CTS_SRAM_BUFFER_PS)}]
     lappend ranked [list [expr {abs($estimate - $target)}] $net]
   }
 
+  # The best few timed on the pin. The estimate of a changed net is not
+  # updated in place, so the parasitics are estimated again for each.
   set best ""
   foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$::env(CTS_SRAM_TRIES) - 1}]] {
     set net [lindex $candidate 1]
-    $clock_iterm connect $net
+    $input connect $net
     estimate_parasitics -placement
     set arrival [arrival_ps $clock_pin]
     set error [expr {abs($arrival - $target)}]
     puts [format "sram tap: %s on %s arrives %.1f ps, target %.1f" $clock_pin [$net getName] $arrival $target]
-    $clock_iterm disconnect
+    $input disconnect
     if {$best eq "" || $error < [lindex $best 0]} {
       set best [list $error $net]
     }
@@ -178,8 +200,7 @@ dict for {inst root} $sram_nets {
   if {$best eq ""} {
     error "cts: no tree net within $::env(CTS_SRAM_TAP_RADIUS) um of $clock_pin"
   }
-  $clock_iterm connect [lindex $best 1]
-  estimate_parasitics -placement
+  $input connect [lindex $best 1]
   lappend sram_rows [list [$inst getName] [llength $registers] $target [[lindex $best 1] getName]]
 }
 estimate_parasitics -placement
