@@ -49,11 +49,11 @@ export ROW_CLOCKS            = core_clk ring_clk
 # from each macro's origin. M8 and M9 are the chip's grid over the whole row.
 export ROW_PDN_M8_WIDTH      = 1.6
 export ROW_PDN_M8_SPACING    = 0.8
-export ROW_PDN_M8_PITCH      = 10.8
+export ROW_PDN_M8_PITCH      = 5.4
 export ROW_PDN_M8_OFFSET     = 2.0
 export ROW_PDN_M9_WIDTH      = 1.6
 export ROW_PDN_M9_SPACING    = 0.8
-export ROW_PDN_M9_PITCH      = 21.6
+export ROW_PDN_M9_PITCH      = 10.8
 export ROW_PDN_M9_OFFSET     = 4.0
 # The deck wants wider V8 spacing than pdngen's default array gives
 export ROW_PDN_V8_CUT_PITCH  = 0.114
