@@ -16,7 +16,7 @@ OPENROAD = openroad -threads $(THREADS) -no_init -exit
 RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts grt route eco final gds check early own-checks insertion-bad clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco final gds check early own-checks insertion-bad signoff clean FORCE
 all: place
 
 # ---------------------------------------------------------------------------
@@ -118,6 +118,27 @@ own-checks: $(GDS)
 
 insertion-bad: $(PLACED)
 	tests/unit/clock/insertion_bad.sh
+
+# ---------------------------------------------------------------------------
+# Row level
+# ---------------------------------------------------------------------------
+include flow/row.mk
+
+# ---------------------------------------------------------------------------
+# Sign-off of both levels
+# ---------------------------------------------------------------------------
+# From a clean checkout: the macro to GDS and its views, the full sign-off
+# run, the project's own checks, then the row to GDS, its sign-off run and
+# the flat timing of both levels. Every step runs; any failure fails the
+# target at the end.
+signoff: $(GDS) views
+	@status=0; \
+	signoff run signoff/dpd.toml -j $(THREADS) || status=1; \
+	scripts/own_checks.sh $(BUILD_DIR) || status=1; \
+	$(MAKE) -s check-views || status=1; \
+	{ $(MAKE) -s row-final && signoff run signoff/row.toml -j $(THREADS); } || status=1; \
+	$(MAKE) -s row-flat || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)
