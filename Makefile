@@ -92,9 +92,10 @@ $(GDS): $(FINAL_DIR)/$(DESIGN_NAME)_final.odb
 	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(FINAL_DIR)/klayout.lyt \
 	  --lef-files $(TECH_LEF) $(SC_LEF) $(SC_SLVT_LEF) $(MACRO_LEF) --reference-dir $(FINAL_DIR)
 	klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(FINAL_DIR)/$(DESIGN_NAME)_final.def \
-	  -rd in_files="$(GDS_FILES)" -rd config_file= -rd seal_file= -rd out_file=$@ \
-	  -rd tech_file=$(FINAL_DIR)/klayout.lyt -rm $(FLOW_HOME)/util/def2stream.py > $(FINAL_DIR)/gds.log 2>&1
+	  -rd in_files="$(GDS_FILES)" -rd layer_map= -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(FINAL_DIR)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(FINAL_DIR)/gds.log 2>&1
 	@grep -i "error" $(FINAL_DIR)/gds.log && { rm -f $@; exit 1; } || true
+	@test -s $@ || { echo "gds: no stream written, see $(FINAL_DIR)/gds.log"; exit 1; }
 
 gds: $(GDS)
 

@@ -165,8 +165,10 @@ export ECO_PATHS             = 400
 # Fill and stream-out
 # ---------------------------------------------------------------------------
 # Fill after routing is filler cells only: decap cells there can break the
-# spacing to wires already drawn
-export FILL_CELLS            = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+# spacing to wires already drawn. The filler placer wants fillers of each
+# threshold flavour in use.
+export FILL_CELLS            = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
+                               FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 export GDS_FILES             = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
                                $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 # The kit's SRAMs are abstracts with no layout
