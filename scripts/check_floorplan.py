@@ -73,11 +73,11 @@ def main(path, verbose):
 
     # Utilization
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
-    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
-    area = lambda inst: um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight())
-    core_area = um(core.dx()) * um(core.dy())
     # Fill added after routing is not logic
     filled = lambda inst: inst.getMaster().getName().startswith(("FILLER", "DECAP"))
+    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and not filled(inst)]
+    area = lambda inst: um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight())
+    core_area = um(core.dx()) * um(core.dy())
     utilization = sum(area(inst) for inst in block.getInsts() if not filled(inst)) / core_area
     target = float(setting("FP_UTILIZATION"))
     limit = float(setting("CHECK_MAX_UTILIZATION"))
@@ -273,7 +273,11 @@ def main(path, verbose):
     check.item(scan and not wrong_se, "SE of every scan flop from scan_en", ", ".join(wrong_se[:3]))
 
     # Chains: the definition written by the stitching, held to the netlist
+    # The chains are stitched at placement, so a later stage's database reads
+    # the placement's chain file
     chain_file = os.path.join(os.path.dirname(path), "scan_chains.txt")
+    if not os.path.exists(chain_file):
+        chain_file = os.path.join(os.path.dirname(path), "..", "place", "scan_chains.txt")
     chains = {}
     if os.path.exists(chain_file):
         current = None
