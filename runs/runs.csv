@@ -9,3 +9,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,note
 08,cts trial,n/a,n/a,n/a,n/a,n/a,n/a,n/a,four clock-tree trials on run 02's placement; insertion at SS 425 to 437 ps; trial B taken
 09,cts,-38.0,-180.0,6.2,n/a,n/a,16806.7,60.3,clock trees with SRAM taps 20 to 49 ps ahead; core_clk insertion 464 ps; 12272 hold buffers
 10,grt,-41.5,-874.3,7.7,0,n/a,16901.9,60.5,global route without overflow; repair swapped no SLVT; a hand SLVT swap trial reached TNS -70.4 ps
+11,final,0.5,0.0,-1.3,0,1,16901.9,60.5,route with one router marker at an SRAM pin; 66 SLVT swaps by ECO met setup on the flow's extraction; fill and GDS
