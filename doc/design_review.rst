@@ -101,7 +101,8 @@ or flow runs recorded under runs/.
      - medium
      - SRAM clock pins about 50 ps ahead of their input registers, hold
        buffers for the rest.
-     - Sign-off hold at FF in every mode; clock-tree run record.
+     - Sign-off hold at FF in every mode; clock-tree run record (run 09:
+       each SRAM 20 to 49 ps ahead of its input registers).
    * - DR-12
      - Abutted east-to-west paths needed about 35 ps of hold against about
        27 ps of data delay.
