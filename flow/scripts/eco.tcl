@@ -11,12 +11,11 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
+# The route stage's SPEF, because an extraction in this session would drop
+# the router's patches from the database written below
 set out $::env(STAGE_DIR)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/eco_before.spef
 foreach corner {ss ff} {
-  read_spef -corner $corner $out/eco_before.spef
+  read_spef -corner $corner $::env(BUILD_DIR)/route/$::env(DESIGN_NAME)_route.spef
 }
 report_stage eco_before $out
 
