@@ -18,6 +18,8 @@ was written, 35 minutes in. The checks that had reported are listed below.
    N/A   rebuilt, frozen, antenna (the kit has no antenna rules)
    FAIL  drc   2 of 7 items
    FAIL  lvs   6 of 7 items
+   FAIL  rtl 4 of 6, electrical 15 of 19, slack 43 of 54
+   PASS  parasitics, corners
 
 Both decks fail on 21 wires and vias of the database that the GDS lacks
 (``gds/wires``, first on M2 at 70.674, 23.877 um), and the DRC deck, on the
