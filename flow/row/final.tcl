@@ -8,6 +8,7 @@ source flow/scripts/report.tcl
 read_db $::env(BUILD_DIR_ROW)/route/$::env(ROW_DESIGN_NAME)_route.odb
 prepare_design
 read_constraints
+set_propagated_clock [all_clocks]
 
 set out  $::env(STAGE_DIR)
 set name $::env(ROW_DESIGN_NAME)
@@ -66,6 +67,14 @@ exec klayout -zz \
   -rd seal_file= \
   -rd out_file=$out/${name}_final.gds \
   -r $::env(FLOW_HOME)/util/def2stream.py >& $out/gds.log
+
+# def2stream can end without an error and without a stream
+set fh [open $out/gds.log]
+set log [read $fh]
+close $fh
+if {![file exists $out/${name}_final.gds] || [regexp {\[ERROR\]} $log]} {
+  error "final: no GDS, see $out/gds.log"
+}
 puts "GDS: $out/${name}_final.gds"
 
 # ---------------------------------------------------------------------------

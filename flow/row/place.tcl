@@ -81,6 +81,9 @@ foreach clock $::env(ROW_CLOCKS) {
   }
 }
 
+# The row's timing from here on follows the branches
+set_propagated_clock [all_clocks]
+
 # ---------------------------------------------------------------------------
 # Port buffers
 # ---------------------------------------------------------------------------

@@ -8,6 +8,7 @@ source flow/scripts/report.tcl
 read_db $::env(BUILD_DIR_ROW)/place/$::env(ROW_DESIGN_NAME)_place.odb
 prepare_design
 read_constraints
+set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------------------
 # Nets joined by abutment

@@ -10,8 +10,11 @@ foreach view [list $::env(ROW_MACRO_LEF) $::env(ROW_MACRO_LIB_SS) $::env(ROW_MAC
     error "row: macro view $view is missing"
   }
 }
+# The SLVT cells serve only as fill, which the filler placer wants in every
+# flavour that the kit's settings name
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
+read_lef $::env(SC_SLVT_LEF)
 read_lef $::env(ROW_MACRO_LEF)
 
 define_corners ss ff
