@@ -98,6 +98,29 @@ set row [level_views row [setting ROW_FLAT_ROW_OUT build/signoff/row] \
 # ---------------------------------------------------------------------------
 # Libraries
 # ---------------------------------------------------------------------------
+# OpenSTA honours the when condition on the kit clock gate's CLK to GCLK
+# arc, so a gate whose enable case analysis holds passes no edge and leaves
+# its registers untimed. The condition is dropped in a copy of each
+# sequential library, as sign-off does.
+proc liberty_view {lib} {
+  if {[file extension $lib] ne ".lib"} {
+    return $lib
+  }
+  set fh [open $lib]
+  set text [read $fh]
+  close $fh
+  set count [regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";$} $text {} text]
+  if {!$count} {
+    return $lib
+  }
+  file mkdir $::report_dir/liberty
+  set copy $::report_dir/liberty/[file tail $lib]
+  set fh [open $copy w]
+  puts -nonewline $fh $text
+  close $fh
+  return $copy
+}
+
 define_corners ss ff
 foreach corner {ss ff} {
   set name [string toupper $corner]
@@ -109,7 +132,7 @@ foreach corner {ss ff} {
       fail "$variable is not set; run through make row-flat"
     }
     foreach lib $::env($variable) {
-      read_liberty -corner $corner $lib
+      read_liberty -corner $corner [liberty_view $lib]
     }
   }
 }
@@ -211,10 +234,12 @@ close $fh
 # ---------------------------------------------------------------------------
 # The row's SPEF and the seam's come first. Each macro's SPEF then adds its
 # side of every net that crosses the instance's boundary to the row's network
-# of that net, where a later top-level read would replace it.
+# of that net, where a later top-level read would replace it. The first read
+# of a corner makes the corner's parasitics, named after it, and the others
+# add to them by that name.
 set log [section parasitics {
   foreach corner {ss ff} {
-    read_spef -name $corner -corner $corner [dict get $row $corner]
+    read_spef -corner $corner [dict get $row $corner]
     read_spef -name $corner -corner $corner $seam_spef
     foreach inst $instances {
       read_spef -name $corner -corner $corner -path [get_full_name $inst] [dict get $macro $corner]
@@ -237,6 +262,9 @@ foreach corner {ss ff} {
     set pin [get_pins -quiet [string trim $name]]
     if {![llength $pin]} {
       set pin [get_ports -quiet [string trim $name]]
+    }
+    if {![llength $pin]} {
+      fail "$corner: unannotated driver $name not found"
     }
     set net [get_nets -quiet -of_objects $pin]
     if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {

@@ -72,4 +72,6 @@ export ROW_CAP_MARGIN        = 20
 # ---------------------------------------------------------------------------
 export ROW_ROUTE_MIN_LAYER   = M2
 export ROW_ROUTE_MAX_LAYER   = M7
+# The clock trunks run 150 um to each branch, on the widest signal layers
+export ROW_ROUTE_MIN_CLOCK_LAYER = M6
 export ROW_ROUTE_ADJUST      = 0.25

@@ -31,7 +31,7 @@ if {[llength $abutted] != [check_abutment]} {
 # Global route
 # ---------------------------------------------------------------------------
 set layers $::env(ROW_ROUTE_MIN_LAYER)-$::env(ROW_ROUTE_MAX_LAYER)
-set_routing_layers -signal $layers -clock $layers
+set_routing_layers -signal $layers -clock $::env(ROW_ROUTE_MIN_CLOCK_LAYER)-$::env(ROW_ROUTE_MAX_LAYER)
 set_global_routing_layer_adjustment $layers $::env(ROW_ROUTE_ADJUST)
 global_route -verbose -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
 
