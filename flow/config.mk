@@ -103,6 +103,7 @@ export PLACE_DENSITY         = 0.60
 export PLACE_SLEW_MARGIN     = 20
 export PLACE_CAP_MARGIN      = 20
 export PLACE_MAX_FANOUT      = 24
+export PORT_BUFFER           = BUFx4_ASAP7_75t_L
 export PLACE_SETUP_MARGIN    = 10
 export TIE_SEPARATION        = 2.0
 
@@ -143,7 +144,9 @@ export ROUTE_ADJUST          = 0.25
 # ---------------------------------------------------------------------------
 # Global route and repair on its parasitics
 # ---------------------------------------------------------------------------
-export GRT_SLEW_MARGIN       = 10
+# Run 12's sign-off found 23 pins up to 0.362 ns against the 0.32 ns limit
+# after a margin of 10%
+export GRT_SLEW_MARGIN       = 25
 export GRT_CAP_MARGIN        = 10
 export GRT_SETUP_MARGIN      = 0
 export GRT_HOLD_MARGIN       = 8
@@ -159,6 +162,9 @@ export DRT_SEED              = 42
 # ---------------------------------------------------------------------------
 # Rounds of LVT-to-SLVT swaps, each over the worst failing paths
 export ECO_ROUNDS            = 4
+# Slack at SS that the swaps aim for, in ps (sign-off read 6.1 ps less than
+# the flow on run 12)
+export ECO_SETUP_TARGET      = 10
 export ECO_PATHS             = 400
 
 # ---------------------------------------------------------------------------

@@ -106,14 +106,14 @@ if {[info exists ::dpd_flow]} {
 # ---------------------------------------------------------------------------
 # The reset pins are asynchronous and in this mode reach only the first
 # stages of the reset synchronizers. The bound, one period of the pin's own
-# clock, keeps that wiring short, and hold means nothing against a clock that
-# the pin does not follow.
+# clock, keeps that wiring short. Hold stays checked against the minimum
+# input delay above: in the shift and capture modes the same wire is a
+# tester-driven input timed against the clock, and run 12 missed hold there
+# by up to 76.4 ps, so the flow pads it here, where it repairs.
 set core_reset_sync [get_pins {u_core_rst.u_sync.meta_reg/D}]
 set ring_reset_sync [get_pins {u_ring_rst.u_sync.meta_reg/D}]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_sync
-set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_sync
 set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_sync
-set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_sync
 
 # Every ring-to-core path ends on a two-flop synchronizer or on a register
 # that such a synchronizer qualifies (shadow registers, acknowledge). The bound

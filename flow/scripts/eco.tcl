@@ -8,8 +8,6 @@ source $::env(FLOW_DIR)/scripts/report.tcl
 read_db $::env(BUILD_DIR)/route/$::env(DESIGN_NAME)_route.odb
 prepare_design
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 
 # The route stage's SPEF, because an extraction in this session would drop
 # the router's patches from the database written below
@@ -17,6 +15,9 @@ set out $::env(STAGE_DIR)
 foreach corner {ss ff} {
   read_spef -corner $corner $::env(BUILD_DIR)/route/$::env(DESIGN_NAME)_route.spef
 }
+# Port budgets from the routed clock arrivals
+read_constraints
+set_propagated_clock [all_clocks]
 report_stage eco_before $out
 
 # ---------------------------------------------------------------------------
@@ -30,7 +31,7 @@ report_stage eco_before $out
 proc swap_candidates {paths} {
   set found {}
   foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count $paths \
-                      -endpoint_path_count 1 -slack_max 0.0] {
+                      -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_TARGET)] {
     foreach pin [[$path_end path] pins] {
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm eq "NULL"} {
@@ -55,7 +56,7 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set total 0
 for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
-  if {[sta::worst_slack -scene ss -max] >= 0.0} {
+  if {[sta::worst_slack -scene ss -max] >= $::env(ECO_SETUP_TARGET)} {
     break
   }
   set swaps [swap_candidates $::env(ECO_PATHS)]

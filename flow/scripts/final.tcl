@@ -8,8 +8,6 @@ source $::env(FLOW_DIR)/scripts/report.tcl
 read_db $::env(BUILD_DIR)/eco/$::env(DESIGN_NAME)_eco.odb
 prepare_design
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 
 set out  $::env(STAGE_DIR)
 set name $::env(DESIGN_NAME)
@@ -37,6 +35,9 @@ write_spef $out/${name}_final.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $out/${name}_final.spef
 }
+# Port budgets from the extracted clock arrivals, as sign-off reads them
+read_constraints
+set_propagated_clock [all_clocks]
 
 save_image -width 400 -display_option {Nets/Power false} $out/${name}_final.png
 save_image -width 1600 -display_option {Nets/Ground false} $out/${name}_final.png

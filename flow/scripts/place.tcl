@@ -66,6 +66,12 @@ source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
 # A fanout bound makes repair build trees for scan_en, the resets and the
 # other wide nets
 set_max_fanout $::env(PLACE_MAX_FANOUT) [current_design]
+
+# A buffer at every signal port (clocks excepted), after the chains are
+# stitched so that scan_out gets one too: run 12's sign-off found 20 ports
+# that reached logic directly. buffer_ports puts each at its pin, and
+# legalization below moves it onto a row.
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 estimate_parasitics -placement
 repair_design -slew_margin $::env(PLACE_SLEW_MARGIN) -cap_margin $::env(PLACE_CAP_MARGIN)
 detailed_placement

@@ -34,7 +34,7 @@ foreach module $::env(SYNTH_KEEP) {
 # Generic synthesis with Booth multipliers. Carry trees are Kogge-Stone:
 # the default Brent-Kung map left the float adders and multipliers 175 to
 # 230 ps slower at the slow corner.
-synth -top $top -flatten -booth -run :fine
+synth -top $top -flatten -booth -nofsm -run :fine
 opt -fast -full
 memory_map
 opt -full
