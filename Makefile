@@ -54,13 +54,14 @@ synth: $(SYNTH_NETLIST)
 # ---------------------------------------------------------------------------
 # OpenROAD stages, each from the previous checkpoint
 # ---------------------------------------------------------------------------
-# $(1) stage, $(2) input checkpoint. cts, route and final follow place the
-# same way, each with its own script under flow/scripts.
+# $(1) stage, $(2) input checkpoint, $(3) scripts that the stage sources
+# besides its own. cts, route and final follow place the same way, each with
+# its own script under flow/scripts.
 OPENROAD_SCRIPTS = flow/scripts/setup.tcl flow/scripts/report.tcl flow/scripts/scan_stitch.tcl $(SDC)
 
 define openroad_stage
 $(STAMPS)/$(1).sha: $(2) FORCE
-	$$(call stamp,$(2) $(OPENROAD_SCRIPTS) flow/scripts/$(1).tcl)
+	$$(call stamp,$(2) $(OPENROAD_SCRIPTS) $(3) flow/scripts/$(1).tcl)
 
 $(BUILD_DIR)/$(1)/$(DESIGN_NAME)_$(1).odb: $(STAMPS)/$(1).sha
 	@rm -rf $(BUILD_DIR)/$(1) && mkdir -p $(BUILD_DIR)/$(1)
@@ -74,7 +75,7 @@ $(eval $(call openroad_stage,floorplan,$(SYNTH_NETLIST)))
 $(eval $(call openroad_stage,pdn,$(BUILD_DIR)/floorplan/$(DESIGN_NAME)_floorplan.odb))
 $(eval $(call openroad_stage,place,$(BUILD_DIR)/pdn/$(DESIGN_NAME)_pdn.odb))
 $(eval $(call openroad_stage,cts,$(BUILD_DIR)/place/$(DESIGN_NAME)_place.odb))
-$(eval $(call openroad_stage,grt,$(BUILD_DIR)/cts/$(DESIGN_NAME)_cts.odb))
+$(eval $(call openroad_stage,grt,$(BUILD_DIR)/cts/$(DESIGN_NAME)_cts.odb,flow/scripts/lockup_to_pins.tcl))
 $(eval $(call openroad_stage,route,$(BUILD_DIR)/grt/$(DESIGN_NAME)_grt.odb))
 $(eval $(call openroad_stage,eco,$(BUILD_DIR)/route/$(DESIGN_NAME)_route.odb))
 $(eval $(call openroad_stage,final,$(BUILD_DIR)/eco/$(DESIGN_NAME)_eco.odb))

@@ -151,6 +151,11 @@ export GRT_CAP_MARGIN        = 10
 export GRT_SETUP_MARGIN      = 0
 export GRT_HOLD_MARGIN       = 8
 
+# Lockup latches of these chains move beside their scan_out pins onto the
+# earliest ungated leaf of their clock within the radius (um)
+export GRT_LOCKUP_CHAINS     = 0 1 2 3 4 5 6
+export GRT_LOCKUP_RADIUS     = 120
+
 # ---------------------------------------------------------------------------
 # Detailed route
 # ---------------------------------------------------------------------------

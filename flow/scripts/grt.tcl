@@ -9,7 +9,17 @@ read_db $::env(BUILD_DIR)/cts/$::env(DESIGN_NAME)_cts.odb
 prepare_design
 set ::clock_tree_built 1
 
+# Port budgets count from the tree's mean arrival with estimated wires
+estimate_parasitics -placement
+read_constraints
+set_propagated_clock [all_clocks]
+
 set out $::env(STAGE_DIR)
+
+# ---------------------------------------------------------------------------
+# Lockup latches at their pins
+# ---------------------------------------------------------------------------
+source $::env(FLOW_DIR)/scripts/lockup_to_pins.tcl
 
 # ---------------------------------------------------------------------------
 # Global route
@@ -20,11 +30,6 @@ set_global_routing_layer_adjustment $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAY
 pin_access
 global_route -verbose -congestion_report_file $out/congestion.rpt
 estimate_parasitics -global_routing
-# Constraints after the estimate: the port budgets count from the mean clock
-# arrival at the time they are read, and on run 12 budgets read before any
-# wire delay left the west ring inputs 8 to 12 ps short of hold at sign-off
-read_constraints
-set_propagated_clock [all_clocks]
 report_stage grt_before_repair $out
 
 # ---------------------------------------------------------------------------
