@@ -113,12 +113,18 @@ export CHECK_MAX_UTILIZATION = 0.65
 # ---------------------------------------------------------------------------
 # Clock trees
 # ---------------------------------------------------------------------------
+# The trees are built of SLVT buffers, in clusters of up to 60 sinks. On run
+# 13's placement this took core_clk's register arrival at SS from 352 to
+# 493 ps (LVT BUFx4 to BUFx12, 30 sinks) to 308 to 393 ps (run 13 trials).
+# Flops stay LVT.
+export CLOCK_SLVT_LIB_SS     = $(LIB)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz
+export CLOCK_SLVT_LIB_FF     = $(LIB)/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib.gz
 export CTS_WIRE_LAYER        = M5
-export CTS_ROOT_BUFFER       = BUFx12_ASAP7_75t_L
-export CTS_BUFFERS           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export CTS_CLUSTER_SIZE      = 30
-export CTS_CLUSTER_DIAMETER  = 60
-export CTS_BUFFER_DISTANCE   = 50
+export CTS_ROOT_BUFFER       = BUFx24_ASAP7_75t_SL
+export CTS_BUFFERS           = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE      = 60
+export CTS_CLUSTER_DIAMETER  = 90
+export CTS_BUFFER_DISTANCE   = 60
 export CTS_SRAM_CLOCK_PIN    = clk
 # SRAM clock pins lead their input registers by this much at SS
 export CTS_SRAM_LEAD_PS      = 50

@@ -27,7 +27,7 @@ read_lef $::env(SC_SLVT_LEF)
 foreach lef $::env(MACRO_LEF) {
   read_lef $lef
 }
-foreach lib [concat $::env(SS_LIB) $::env(SS_SLVT_LIB) $::env(MACRO_LIB)] {
+foreach lib [concat $::env(SS_LIB) $::env(SS_SLVT_LIB) $::env(CLOCK_SLVT_LIB_SS) $::env(MACRO_LIB)] {
   read_liberty $lib
 }
 read_db $::env(INSERTION_ODB)

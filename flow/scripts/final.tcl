@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source $::env(FLOW_DIR)/scripts/setup.tcl
+source $::env(FLOW_DIR)/scripts/clock_libs.tcl
 source $::env(FLOW_DIR)/scripts/report.tcl
 
 read_db $::env(BUILD_DIR)/eco/$::env(DESIGN_NAME)_eco.odb
