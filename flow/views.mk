@@ -12,8 +12,9 @@ VIEW_SCRIPTS  = flow/config.mk flow/views.mk flow/scripts/views.tcl \
                 flow/constraints/dpd_views.sdc flow/constraints/dpd_func.sdc
 
 # The kit's typical files carry the same dates as the slow ones
-export TT_LIB      = $(subst _SS_,_TT_,$(SS_LIB))
-export TT_SLVT_LIB = $(subst _SS_,_TT_,$(SS_SLVT_LIB))
+export TT_LIB            = $(subst _SS_,_TT_,$(SS_LIB))
+export TT_SLVT_LIB       = $(subst _SS_,_TT_,$(SS_SLVT_LIB))
+export CLOCK_SLVT_LIB_TT = $(subst _SS_,_TT_,$(CLOCK_SLVT_LIB_SS))
 
 export VIEW_DIR VIEW_ODB VIEW_SPEF
 

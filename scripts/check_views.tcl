@@ -36,7 +36,7 @@ set known_keys {
   cell              {area is_macro_cell}
   bus               {bus_type direction capacitance}
   pin               {direction capacitance clock}
-  timing            {related_pin timing_type timing_sense}
+  timing            {related_pin timing_type timing_sense min_delay_flag sdf_cond}
   rise_constraint   {values}
   fall_constraint   {values}
   cell_rise         {index_1 values}
@@ -124,7 +124,8 @@ if {[llength $cells] != 1 || [dict get [lindex $cells 0] arg] ne $top} {
 }
 
 # Arcs of the view, each as {port kind clock edge transition} -> value,
-# where a clock-to-output arc keeps its table against the load
+# where a clock-to-output arc keeps the list of its tables against the load,
+# the latest and the earliest
 set view_arcs {}
 set pins {}
 foreach group [dict get [lindex $cells 0] groups] {
@@ -182,7 +183,7 @@ foreach pin $pins {
         set edge [expr {[lindex $match 1] eq "rising" ? "rise" : "fall"}]
         foreach {name transition} {cell_rise rise cell_fall fall} {
           if {[dict exists $tables $name]} {
-            dict set view_arcs [list $port output $clock $edge $transition] [dict get $tables $name]
+            dict lappend view_arcs [list $port output $clock $edge $transition] [dict get $tables $name]
           }
         }
       }
@@ -210,8 +211,10 @@ puts "view: [dict size $view_arcs] arcs in $view"
 # Flat block
 # ---------------------------------------------------------------------------
 set libs [concat $::env([string toupper $corner]_LIB) $::env(MACRO_LIB)]
-if {[info exists ::env([string toupper $corner]_SLVT_LIB)]} {
-  lappend libs {*}$::env([string toupper $corner]_SLVT_LIB)
+foreach variable [list [string toupper $corner]_SLVT_LIB CLOCK_SLVT_LIB_[string toupper $corner]] {
+  if {[info exists ::env($variable)]} {
+    lappend libs {*}$::env($variable)
+  }
 }
 foreach lib $libs {
   read_liberty $lib
@@ -264,10 +267,6 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-# The view holds no derate, since write_timing_model sets them aside, and
-# the chip applies its own to the view's arcs. The block is compared the same
-# way.
-unset_timing_derate
 sta::worst_slack_cmd max
 
 # ---------------------------------------------------------------------------
@@ -289,28 +288,37 @@ proc tag_fields {path} {
 
 # Arrival at each clock port after its clock edge, which a driving cell
 # would make nonzero
-set clock_ports {}
-set port_latency {}
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  foreach source [get_property $clock sources] {
-    set vertex [lindex [$source vertices] 0]
-    foreach transition {rise fall} {
-      foreach side {min max} {
-        set paths [$vertex path_iterator $transition $side]
-        while {[$paths has_next]} {
-          set path [$paths next]
-          lassign [tag_fields $path] - - path_clock edge
-          if {$path_clock eq $name} {
-            dict set port_latency $name $edge $side [expr {[ps [$path arrival]] - [ps [$clock time $edge]]}]
+proc clock_port_latency {} {
+  set latency {}
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    foreach source [get_property $clock sources] {
+      set vertex [lindex [$source vertices] 0]
+      foreach transition {rise fall} {
+        foreach side {min max} {
+          set paths [$vertex path_iterator $transition $side]
+          while {[$paths has_next]} {
+            set path [$paths next]
+            lassign [tag_fields $path] - - path_clock edge
+            if {$path_clock eq $name} {
+              dict set latency $name $edge $side [expr {[ps [$path arrival]] - [ps [$clock time $edge]]}]
+            }
           }
+          $paths finish
         }
-        $paths finish
       }
     }
-    dict set clock_ports $name [get_full_name $source]
+  }
+  return $latency
+}
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_ports [get_name $clock] [get_full_name $source]
   }
 }
+set port_latency [clock_port_latency]
 
 proc merge {dictionary key value side} {
   upvar $dictionary values
@@ -353,6 +361,10 @@ foreach port [all_inputs] {
       set data [expr {[ps [$end data_arrival_time]] - [ps [[$path start_path] arrival]]}]
       if {[$end min_max] eq "max"} {
         set latency [expr {[ps [$end target_clk_delay]] - [dict get $port_latency $clock $edge min]}]
+        # The reset pins' bound ignores clock latency, in the block and in the chip
+        if {[$end is_path_delay]} {
+          set latency 0.0
+        }
         set margin [expr {$data - $latency + [ps [$end margin]]}]
         merge flat_arcs [list $name setup $clock $edge $transition] $margin max
       } else {
@@ -391,7 +403,11 @@ foreach port [all_outputs] {
 }
 
 # Clock insertion: the earliest and latest arrival at every register clock
-# pin, counted from the clock port
+# pin, counted from the clock port. The chip reads these arcs without a
+# derate, to balance its tree, so the block's are taken without its own.
+unset_timing_derate
+sta::worst_slack_cmd max
+set port_latency [clock_port_latency]
 foreach pin [get_pins -hierarchical * -filter "is_register_clock==1"] {
   set vertex [lindex [$pin vertices] 0]
   foreach transition {rise fall} {
@@ -416,6 +432,13 @@ puts "flat: [dict size $flat_arcs] arcs"
 # ---------------------------------------------------------------------------
 # Comparison
 # ---------------------------------------------------------------------------
+# The view is taken as the chip times it. The chip derates every cell and
+# net by the specification's 5%, early and late, and the view's
+# clock-to-output arcs with them, but no setup or hold arc and no clock tree
+# path. Among parallel clock-to-output arcs the earliest serves the early
+# side and the latest the late side.
+set chip_derate {output_min 0.95 output_max 1.05}
+
 # Linear in the load between the table's points, and beyond its ends
 proc table_value {table load} {
   lassign $table index values
@@ -475,7 +498,12 @@ dict for {key flat} $flat_arcs {
   }
   set value [dict get $view_arcs $view_key]
   if {[string match output_* $kind]} {
-    set value [table_value $value [dict get $loads $port]]
+    set delays {}
+    foreach table $value {
+      lappend delays [table_value $table [dict get $loads $port]]
+    }
+    set pick [expr {$kind eq "output_max" ? "max" : "min"}]
+    set value [expr {[tcl::mathfunc::$pick {*}$delays] * [dict get $chip_derate $kind]}]
   }
   set difference [expr {$value - $flat}]
   if {![dict exists $worst $group $kind] || abs($difference) > abs([dict get $worst $group $kind])} {
@@ -507,7 +535,8 @@ dict for {key table} $view_arcs {
 set kinds {setup hold output_max output_min insertion_min insertion_max}
 set lines {}
 lappend lines "View $view at $corner against [file tail $::env(VIEW_ODB)]"
-lappend lines "Worst difference, view less block, in ps; every one must lie within $limit ps"
+lappend lines "Worst difference, view as the chip derates it less the block with its own derates, in ps"
+lappend lines "(clock insertion without derates); every one must lie within $limit ps"
 lappend lines ""
 lappend lines [format "%-7s %-11s %5s %8s %8s %8s %8s %8s %8s" \
   corner group arcs setup hold "out max" "out min" "ins min" "ins max"]

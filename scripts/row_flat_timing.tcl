@@ -124,9 +124,9 @@ proc liberty_view {lib} {
 define_corners ss ff
 foreach corner {ss ff} {
   set name [string toupper $corner]
-  foreach variable [list ${name}_LIB ${name}_SLVT_LIB MACRO_LIB] {
+  foreach variable [list ${name}_LIB ${name}_SLVT_LIB CLOCK_SLVT_LIB_${name} MACRO_LIB] {
     if {![info exists ::env($variable)]} {
-      if {$variable eq "${name}_SLVT_LIB"} {
+      if {$variable in [list ${name}_SLVT_LIB CLOCK_SLVT_LIB_${name}]} {
         continue
       }
       fail "$variable is not set; run through make row-flat"
@@ -195,9 +195,11 @@ if {![dict size $seam] || [dict size [seam_pins $east $west]]} {
 }
 puts "Seam: [get_full_name $west] to [get_full_name $east], [join [dict keys $seam] {, }]"
 
-# A seam net has no wire, because its two pins touch, so no SPEF holds it.
-# This one joins each pair by a resistor of a milliohm, and a macro's SPEF
-# then adds its own side of the net on either end.
+# A seam net joins two pins that touch, and its only wire is the row's strap
+# across the seam (a few ohms). This SPEF joins each pair by a resistor of a
+# milliohm in its place, so that the net is whole also on a row extracted
+# without straps, and a macro's SPEF then adds its own side of the net on
+# either end.
 set seam_spef $report_dir/seam_$mode.spef
 set fh [open $seam_spef w]
 foreach line {

@@ -35,11 +35,11 @@ export ROW_PIN_DEPTH         = 0.192
 export ROW_PIN_WIDTH         = 0.024
 
 # ---------------------------------------------------------------------------
-# Port buffers and clock branches
+# Port buffers and the branches of the shared north ports
 # ---------------------------------------------------------------------------
 export ROW_PORT_BUFFER       = BUFx4_ASAP7_75t_L
-export ROW_CLOCK_ROOT        = BUFx12f_ASAP7_75t_L
-export ROW_CLOCK_BRANCH      = BUFx12f_ASAP7_75t_L
+export ROW_SHARED_ROOT       = BUFx12f_ASAP7_75t_L
+export ROW_SHARED_BRANCH     = BUFx12f_ASAP7_75t_L
 export ROW_CLOCKS            = core_clk ring_clk
 
 # ---------------------------------------------------------------------------

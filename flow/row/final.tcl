@@ -23,6 +23,49 @@ check_supplies
 check_abutment
 
 # ---------------------------------------------------------------------------
+# Seam straps
+# ---------------------------------------------------------------------------
+# Extraction gives a net without a wire no parasitics, so sign-off would take
+# every abutted net as unrouted. Each gets a strap on its pin layer across
+# the seam, inside the two touching pins.
+set block [ord::get_db_block]
+set straps 0
+foreach net [$block getNets] {
+  if {![$net isConnectedByAbutment]} {
+    continue
+  }
+  set ends {}
+  foreach iterm [$net getITerms] {
+    lappend ends [list [[$iterm getBBox] xMin] $iterm]
+  }
+  if {[llength $ends] != 2} {
+    error "final: abutted net [$net getName] joins [llength $ends] pins"
+  }
+  lassign [lsort -integer -index 0 $ends] west east
+  set west [lindex $west 1]
+  set east [lindex $east 1]
+  set west_box [$west getBBox]
+  set east_box [$east getBBox]
+  set layer [[lindex [[lindex [[$west getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+  set y [expr {([$west_box yMin] + [$west_box yMax]) / 2}]
+  set seam [$west_box xMax]
+  # A path's ends extend by half the wire width
+  set reach [expr {min($seam - [$west_box xMin], [$east_box xMax] - $seam) - [$layer getWidth] / 2}]
+
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  $encoder newPath $layer ROUTED
+  $encoder addPoint [expr {$seam - $reach}] $y
+  $encoder addITerm $west
+  $encoder addPoint [expr {$seam + $reach}] $y
+  $encoder addITerm $east
+  $encoder end
+  incr straps
+}
+puts "Seam straps: $straps"
+
+# ---------------------------------------------------------------------------
 # Database, DEF and netlist
 # ---------------------------------------------------------------------------
 # Both are written ahead of extraction, which drops the router's patches

@@ -55,31 +55,53 @@ proc macro_pins {net} {
 }
 
 # ---------------------------------------------------------------------------
-# Clock branches
+# Shared north ports
 # ---------------------------------------------------------------------------
-# Each clock port drives a root buffer midway between the two macros' clock
-# pins, and the root drives one branch buffer just above each pin. The two
-# branches are mirror images, so both instances see the same insertion delay
-# and the abutted paths keep their hold margin.
-foreach clock $::env(ROW_CLOCKS) {
-  set net  [[$block findBTerm $clock] getNet]
-  set pins [macro_pins $net]
-  if {[llength $pins] != 2} {
-    error "place: $clock reaches [llength $pins] macro pins, expected 2"
+# Each port that both macros take (clocks, resets, test controls) drives a
+# root buffer midway between the two macro pins, and the root drives one
+# branch buffer on the way to each pin. The two branches of a clock are
+# mirror images just above the pins, so both instances see the same
+# insertion delay and the abutted paths keep their hold margin. The other
+# ports route on the signal layers, where 150 um from root to branch broke
+# the slew limit at the branch input (0.38 ns at SS against 0.32), so their
+# branches stand halfway between root and pin.
+set shared {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
   }
+  set net  [$bterm getNet]
+  set pins [macro_pins $net]
+  if {[llength $pins] < 2} {
+    continue
+  }
+  if {[llength $pins] != 2} {
+    error "place: [$bterm getName] reaches [llength $pins] macro pins, expected 2"
+  }
+  set name [$bterm getName]
+  lappend shared $name
   lassign [center [[lindex $pins 0] getBBox]] x0
   lassign [center [[lindex $pins 1] getBBox]] x1
   set middle [expr {($x0 + $x1) / 2}]
 
-  named_buffer ${clock}_root ${clock}_trunk -buffer_cell $::env(ROW_CLOCK_ROOT) \
+  named_buffer ${name}_root ${name}_trunk -buffer_cell $::env(ROW_SHARED_ROOT) \
     -net [$net getName] -location [on_site $middle [expr {$core_uy - 1.35}]]
   foreach pin $pins side {west east} {
     lassign [center [$pin getBBox]] x
-    named_buffer ${clock}_branch_${side} ${clock}_${side} -buffer_cell $::env(ROW_CLOCK_BRANCH) \
+    if {$name ni $::env(ROW_CLOCKS)} {
+      set x [expr {($x + $middle) / 2}]
+    }
+    named_buffer ${name}_branch_${side} ${name}_${side} -buffer_cell $::env(ROW_SHARED_BRANCH) \
       -load_pins [list [[$pin getInst] getName]/[[$pin getMTerm] getName]] \
       -location [on_site $x [expr {$macro_top + $halo + 0.54}]]
   }
 }
+foreach clock $::env(ROW_CLOCKS) {
+  if {$clock ni $shared} {
+    error "place: clock $clock does not reach both macros"
+  }
+}
+puts "Shared ports: [join $shared {, }]"
 
 # The row's timing from here on follows the branches
 set_propagated_clock [all_clocks]
@@ -92,7 +114,7 @@ set_propagated_clock [all_clocks]
 set count 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {[$bterm getSigType] ne "SIGNAL" || $name in $::env(ROW_CLOCKS)} {
+  if {[$bterm getSigType] ne "SIGNAL" || $name in $shared} {
     continue
   }
   lassign [center [$bterm getBBox]] x y

@@ -24,12 +24,27 @@ fi
 grep -q "is missing" "$out/missing.log"
 
 # A line that the check does not know
-sed '0,/timing_type : setup_rising;/s//timing_type : setup_rising;\n        sdf_cond : "scan_en";/' "$view" > "$out/unparsed.lib"
+sed '0,/timing_type : setup_rising;/s//timing_type : setup_rising;\n        when : "scan_en";/' "$view" > "$out/unparsed.lib"
 if check "$out/unparsed.lib" unparsed; then
   echo "views_bad: FAIL, a view with an unknown line passed"
   exit 1
 fi
 grep -q "unparsed" "$out/unparsed.log"
+
+# The tool's own model, which keeps only the latest clock-to-output, takes
+# setup and hold without the block's derates and credits the reset pins'
+# bound with the clock latency
+if check "$VIEW_DIR/model/${DESIGN_TOP}_ss.lib" model; then
+  echo "views_bad: FAIL, the tool's model passed"
+  exit 1
+fi
+for miss in "\S+ +output_min" "obs_in_\S+ +(setup|hold)" "core_rst_n +setup"; do
+  if ! grep -q -E "^  $miss " "$out/model.rpt"; then
+    cat "$out/model.rpt"
+    echo "views_bad: FAIL, the check found no miss like '$miss' in the tool's model"
+    exit 1
+  fi
+done
 
 # One setup arc 25 ps later than the block's. The unchanged view must not
 # miss on that arc, so that the miss below comes from the edit.
@@ -63,4 +78,4 @@ if ! grep "^  ref_i\[0\] *setup *core_clk *rise *rise" "$out/shifted.rpt"; then
   echo "views_bad: FAIL, the check missed the shifted arc on ref_i[0]"
   exit 1
 fi
-echo "views_bad: PASS, a missing view, an unknown line and a shifted arc each fail"
+echo "views_bad: PASS, a missing view, an unknown line, the tool's own model and a shifted arc each fail"
