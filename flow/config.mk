@@ -176,6 +176,8 @@ export ECO_ROUNDS            = 4
 # Slack at SS that the swaps aim for, in ps (sign-off read 6.1 ps less than
 # the flow on run 12)
 export ECO_SETUP_TARGET      = 10
+# Hold margin at FF of the hold repair on the routed macro, in ps
+export ECO_HOLD_MARGIN       = 5
 export ECO_PATHS             = 400
 
 # ---------------------------------------------------------------------------

@@ -80,6 +80,32 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
 puts "eco: $total cells swapped to SLVT"
 
 # ---------------------------------------------------------------------------
+# Hold on the routed macro
+# ---------------------------------------------------------------------------
+# Routing left a few hold misses at FF (run 13: -14.9 ps at an SRAM address
+# pin, -4.2 ps behind a west ring input). Delay buffers go in on the route
+# SPEF, and only the nets they touch are routed again. A net that the
+# router cannot reach (DRT-1231) stops the stage.
+set hold_before [sta::worst_slack -scene ff -min]
+puts [format "eco: hold at FF %.1f ps before repair" $hold_before]
+if {$hold_before < $::env(ECO_HOLD_MARGIN)} {
+  set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) \
+    -clock $::env(ROUTE_MIN_CLOCK_LAYER)-$::env(ROUTE_MAX_LAYER)
+  set_global_routing_layer_adjustment $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) $::env(ROUTE_ADJUST)
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) \
+    -or_seed $::env(DRT_SEED) -verbose 1
+  if {![design_is_routed]} {
+    error "eco: unrouted nets remain"
+  }
+  global_connect
+  check_supplies
+}
+
+# ---------------------------------------------------------------------------
 # Checkpoint and reports
 # ---------------------------------------------------------------------------
 write_db $out/$::env(DESIGN_NAME)_eco.odb
