@@ -127,6 +127,22 @@ and the rows were removed. The other misses:
    fail rules/Metal_Spacing/M4: 1, inst:u_capture.u_cap_bank1.u_mem and u_capture.mem_rdata[0] at 17.788 107.064 um
    fail registers: 7671 of 15651 registers' next states differ from the RTL
 
+The worst path of each mode and corner, read from the run's timing
+reports:
+
+.. code-block:: text
+
+   mode     corner  setup ps  endpoint         hold ps  endpoint
+   func     SS          -2.2  scan_out[5]         12.6  u_cfg.cfg_taps[60]_reg
+   func     TT          27.3  scan_out[5]          3.4  u_basis.magnitude_m[7]_reg
+   func     FF          44.2  scan_out[5]         -5.1  u_basis.magnitude_m[7]_reg
+   shift    SS        1101.7  scan_lockup_0       12.6  u_cfg.cfg_taps[60]_reg
+   shift    TT        1198.6  scan_lockup_0        3.4  u_basis.magnitude_m[7]_reg
+   shift    FF        1253.3  scan_lockup_0       -5.1  scan_lockup_5
+   capture  SS          -2.2  scan_out[5]         12.6  u_cfg.cfg_taps[60]_reg
+   capture  TT          27.3  scan_out[5]          3.4  u_basis.magnitude_m[7]_reg
+   capture  FF          44.2  scan_out[5]         -5.1  u_basis.magnitude_m[7]_reg
+
 Run 12's hold misses at the reset synchronizers (up to -76.4 ps) and at the
 west ring input register (-12.3 ps), its 6.1 ps of setup, its 23 slew
 misses and its 20 unbuffered ports are gone. The rtl check still fails its
