@@ -156,9 +156,13 @@ Row
 ===
 
 The row's flow ran to GDS on the final macro's views and GDS (picture
-``row_final.png``). Its sign-off run passed every check that had reported
-when this was written except slack: the row's port budgets count from its
-own clock pins, because the macros' registers stand behind their views and
+``row_final.png``). Its sign-off run (``-j 4``) passed 25 checks, among them
+LVS, electrical, clocks, routing, IR, power, gatesim and coverage. Mutants
+failed with 21 of 30 caught (bar 85%): the survivors lie deep in the
+macros' datapath and control, out of reach of the row's three short runs as
+far as can be told. Its DRC, and a second run of the remaining checks at
+``-j 11``, had not finished at this stop. Slack failed because the row's
+port budgets count from its own clock pins, because the macros' registers stand behind their views and
 ``at_mean_arrival`` finds none, so every port path through a macro carries
 its 300 to 450 ps of insertion against a budget that leaves none.
 
