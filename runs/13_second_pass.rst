@@ -160,8 +160,10 @@ The row's flow ran to GDS on the final macro's views and GDS (picture
 LVS, electrical, clocks, routing, IR, power, gatesim and coverage. Mutants
 failed with 21 of 30 caught (bar 85%): the survivors lie deep in the
 macros' datapath and control, out of reach of the row's three short runs as
-far as can be told. Its DRC, and a second run of the remaining checks at
-``-j 11``, had not finished at this stop. Slack failed because the row's
+far as can be told. DRC passed on 227 of 1,134 windows (67 minutes). The run ended
+``SIGNOFF FAIL row (not signed off): 25 passed; failed: mutants, slack,
+levels, record``: levels because the macro's own run failed, record because
+the row's figures were never recorded. Slack failed because the row's
 port budgets count from its own clock pins, because the macros' registers stand behind their views and
 ``at_mean_arrival`` finds none, so every port path through a macro carries
 its 300 to 450 ps of insertion against a budget that leaves none.
