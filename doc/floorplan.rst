@@ -59,10 +59,12 @@ u_engine.u_mat_a1                 MY      east       Lane 1
 u_engine.u_mat_b1                 R0      west       Lane 1
 ================================  ======  =========  ==================================
 
-The two basis banks stand back to back, and the capture column and matrix
-bank B1 are flush with the west and east edges of the core. Each macro has a
-row halo of 1 um, and the region in front of every pin edge is at least
-10 um wide plus both halos.
+Capture bank 1 stands 0.192 um (four M4 pitches) under bank 0, so that its
+obstruction keeps clear of the wire on bank 0's lowest read-data pin, 48 nm
+above bank 0's lower edge. The two basis banks stand back to back, and the
+capture column and matrix bank B1 are flush with the west and east edges of
+the core. Each macro has a row halo of 1 um, and the region in front of
+every pin edge is at least 10 um wide plus both halos.
 
 3 Region widths
 ===============

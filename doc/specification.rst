@@ -549,6 +549,9 @@ centre. Every gated branch is then one gate and one leaf level deep, and the
 tree builder needs no delay buffers to bring the ungated registers level with
 a whole tree below one gate. The clock gates' enable paths gain as much, since
 a gate's clock pin now arrives close to its registers' clock. After the tree
-is built, a last-level branch buffer that stands more than 30 um from the
-centre of its leaf buffers is moved there.
+is built, every leaf of 12 sinks or more whose sinks' box has a
+half-perimeter over 45 um is split at the median of its longer side until
+each part fits; each part gets a copy of the leaf buffer at its sinks'
+centre, on the same branch net. Then a last-level branch buffer that stands
+more than 30 um from the centre of its leaf buffers is moved there.
 

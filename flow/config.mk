@@ -68,6 +68,10 @@ export FP_DIE_HEIGHT         =
 export FP_CORE_MARGIN        = 1.08
 export FP_MACRO_HALO         = 1.0
 export FP_PIN_CHANNEL        = 10.0
+# Gap between the two capture banks, in M4 pitches of 48 nm. Abutted, bank
+# 1's obstruction stood 48 nm from the wire on bank 0's lowest read-data pin
+# and left an M4 spacing marker in runs 11 to 15 (run 15 record).
+export FP_CAPTURE_GAP        = 0.192
 # Shares of the free width between the macro columns, west to east
 export FP_SHARE_BASIS        = 0.24
 export FP_SHARE_REGFILE      = 0.10
@@ -135,6 +139,13 @@ export CTS_BUFFER_DISTANCE   = 60
 export CTS_ICG_MAX_SINKS     = 40
 export CTS_ICG_MAX_SPAN      = 60
 export CTS_BRANCH_MAX_OFFSET = 30
+# Leaves of 12 sinks or more whose sinks' box has a half-perimeter over 45 um
+# are split at the median until each part fits. On run 15 the builder left
+# such leaves up to 118 um wide despite its 60 um diameter, and those gave
+# the 18 clock pins over the 60 ps slew at TT (run 16 record); on run 15's
+# tree this rule splits 21 of 249 leaves.
+export CTS_LEAF_MAX_SPAN     = 45
+export CTS_LEAF_MIN_SINKS    = 12
 export CTS_SRAM_CLOCK_PIN    = clk
 # SRAM clock pins lead their input registers by this much at SS
 export CTS_SRAM_LEAD_PS      = 50

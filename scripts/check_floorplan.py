@@ -119,8 +119,10 @@ def main(path, verbose):
     check.item(lefts == sorted(lefts), "SRAM columns in order from west to east")
     if len(placed) == len(MACROS):
         bank0, bank1 = placed[0][0].getBBox(), placed[1][0].getBBox()
-        check.item(bank1.yMax() == bank0.yMin() and bank1.xMin() == bank0.xMin(),
-                   "capture bank 1 right under bank 0")
+        gap = round(float(setting("FP_CAPTURE_GAP")) * dbu)
+        check.item(bank1.yMax() == bank0.yMin() - gap and bank1.xMin() == bank0.xMin(),
+                   "capture bank 1 under bank 0 at the set gap",
+                   f"gap {um(bank0.yMin() - bank1.yMax()):.3f} um")
 
     # Local utilization of each logic region between the columns and of the
     # south band, against the placement bound

@@ -62,7 +62,12 @@ clock_tree_synthesis \
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
   -apply_ndr none
 
-# Last branch buffers that stand far from their leaf buffers go to them
+# Wide leaves split by location, each part's buffer at its sinks' centre
+source $::env(FLOW_DIR)/scripts/clock_leaf_split.tcl
+split_clock_leaves $::env(CTS_LEAF_MAX_SPAN) $::env(CTS_LEAF_MIN_SINKS) $out/clock_leaf_split.rpt
+
+# Last branch buffers that stand far from their leaf buffers go to them,
+# the leaves' copies counted
 source $::env(FLOW_DIR)/scripts/clock_branch_move.tcl
 move_clock_branches $::env(CTS_BRANCH_MAX_OFFSET) $out/clock_branch_move.rpt
 detailed_placement

@@ -146,8 +146,9 @@ set east [place_column $mat_a1 [expr {$east + $region_middle}] MY]
 set middle_east [um [[$mat_a1 getBBox] xMin]]
 place_column $mat_b1 [expr {$east + $region_lane}] R0
 
-# Capture bank 1 sits right under bank 0
-set y_cap1 [um [[$cap0 getBBox] yMin]]
+# Capture bank 1 sits under bank 0, FP_CAPTURE_GAP lower, so that its
+# obstruction keeps clear of the wire on bank 0's lowest pin
+set y_cap1 [expr {[um [[$cap0 getBBox] yMin]] - $::env(FP_CAPTURE_GAP)}]
 place_macro -macro_name [$cap1 getName] -orientation MY \
   -location [list $core_lx [expr {$y_cap1 - [height $cap1]}]]
 $cap1 setPlacementStatus FIRM
