@@ -14,3 +14,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,note
 14,route,20.9,0.0,-5.7,0,1,17283.6,61.4,third pass: arrays kept word by word in synthesis; cut resistance in extraction; lockup latches on their own clock buffer; 40-sink clusters; ECO stopped on DRT-1231 and its in-session retries left 588 markers
 14,final,12.0,0.0,5.0,0,1,17383.2,61.6,ECO run again: hold repair (179 buffers) and every signal net routed again from the guides; one router marker; full sign-off 24 passed with clocks and routing open
 15,final,14.9,0.0,5.1,0,1,17326.0,61.5,fourth pass from the floorplan: clock gates copied by location; far branch buffers moved; core_rst_n timed with the row's share; insertion 329.7 ps from the pin; a first ECO that split slow clock leaves failed hold (-38.0 ps) and was taken out
+16,route,10.6,0.0,-2.3,0,0,17270.9,61.4,fifth pass from the floorplan: capture banks 0.192 um apart; wide clock leaves split at the tree stage; no router marker
+16,final,11.7,0.0,3.2,0,0,17379.5,61.6,ECO swapped no cell and added 591 hold buffers; build lost with its machine before its second sign-off run ended
+17,final,11.7,0.0,3.2,0,0,17379.5,61.6,run 16 rebuilt from synthesis with the same commit: same figures at every stage; full sign-off SIGNOFF PASS (28 checks)

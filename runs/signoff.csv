@@ -1,16 +1,16 @@
 name,figure,value
 dpd,bench_turnaround_cycles,27
 dpd,bench_update_cycles,1067
-dpd,cell_area_um2,17164.4
+dpd,cell_area_um2,17217.8
 dpd,core_area_um2,44167.8
 dpd,die_area_um2,45201.8
 dpd,excepted_endpoints,34018
 dpd,exceptions,21
-dpd,hold_slack_ns,0.005143
+dpd,hold_slack_ns,0.003235
 dpd,max_delays_ns,16.1765
 dpd,period_ns,1.17647
-dpd,power_mw,64.7577
-dpd,setup_slack_ns,0.014877
+dpd,power_mw,65.441
+dpd,setup_slack_ns,0.011674
 dpd,synth_cells,101205
 dpd,timed_endpoints,114127
-dpd,wire_length_um,616762
+dpd,wire_length_um,616296

@@ -1,0 +1,166 @@
+.. ===========================================================================
+.. 16_fifth_pass.rst  Fifth pass from the floorplan to GDS
+.. ===========================================================================
+
+==================================================
+Runs 16 and 17: fifth pass from floorplan to GDS
+==================================================
+
+Run 15's full sign-off ended SIGNOFF OPEN with two checks failed, both
+under pending rows: clocks (18 of 15,750 clock pins over the 60 ps slew at
+TT, worst 84.766 ps) and routing (one M4 spacing marker at capture bank 0's
+lowest read-data pin). This run rebuilt the macro from the floorplan with
+the two fixes below, on the same netlist (run 14's synthesis, 100,493 cells,
+taken over unchanged). All stages ran on 8 threads with the flow of commit
+243daa1. The machine that held run 16's build was replaced before its
+sign-off runs ended, and its build went with it; run 17 rebuilt the macro
+from synthesis on the new machine with the same commit and the same thread
+count (see "Rebuild from synthesis" below), and the sign-off figures of this
+record come from run 17.
+
+Causes and fixes
+================
+
+Routing marker at the capture SRAM
+----------------------------------
+
+The floorplan abutted capture bank 1 right under bank 0. Bank 0's lowest
+read-data pin (``rd_out[0]`` of ``u_capture.u_cap_bank0``, net
+``u_capture.mem_rdata[0]``) stands 48 nm above its lower edge, and bank 1's
+obstruction covers its whole outline on M1 to M4, so the pin's M4 wire stood
+48 nm from it; the router left that one marker in runs 11 to 15, also when
+an ECO routed every net again. Bank 1 now stands 0.192 um (four M4
+pitches) lower (``FP_CAPTURE_GAP``), which keeps both banks on the M4 track
+grid. The floorplan check holds the gap; a copy of the placed design with
+bank 1 moved back against bank 0 fails it ("capture bank 1 under bank 0 at
+the set gap", gap 0.000 um).
+
+Clock slew on wide leaves
+-------------------------
+
+The tree builder's clusters of at most 40 sinks within 60 um came out wider
+than that: on run 15's tree, 15 leaves of 12 sinks or more had sinks' boxes
+with a half-perimeter over 60 um, one of 31 sinks over 118 um, and the
+builder leaves the leaf buffer where its branch reaches the cluster, not at
+the cluster's centre. The slowest leaf of run 15 had 40 sinks over 43 x 22 um
+with the buffer 35 um from the far end; it gave 87.3 ps at SS on the route's
+parasitics and 84.766 ps at TT in sign-off.
+
+After the tree is built, and before its branch buffers are moved, each leaf
+of 12 sinks or more whose sinks' box has a half-perimeter over 45 um is now
+split at the median of its longer side until each part fits, each part
+getting a copy of the leaf buffer at its sinks' centre, on the same branch
+net (``clock_leaf_split.tcl``). Because this happens before routing and
+before the hold repair, the branch nets are laid once with the copies on
+them, unlike run 15's ECO split (record 15_fourth_pass), which changed
+routed branch nets and broke hold. On run 15's tree the rule would have
+split 21 of 249 leaves; on run 16's it split 20 into 55 parts (35 copies).
+
+Flow results
+============
+
+.. code-block:: text
+
+   stage   WNS ps   TNS ps   hold ps   cells     util    parasitics
+   place    -16.7    -42.6     -12.9   114,283   57.5%   placement
+   cts        2.4      0.0       6.5   127,413   61.1%   placement
+   grt       -4.1    -13.5       7.9   128,735   61.4%   global route
+   route     10.6      0.0      -2.3   128,735   61.4%   OpenRCX with cut resistance
+   eco       10.6      0.0      10.0   130,225   61.6%   route SPEF, new nets estimated
+   final     11.7      0.0       3.2   697,967   97.7%   OpenRCX with cut resistance, fill included
+
+Placement read a little better than run 15's (-20.3 ps), the tree stage
+copied the 163 clock gates as before (155 copies), split 20 leaves into 55
+parts and moved three branch buffers. Global route ended without overflow.
+Detailed routing ended with no marker: the capture SRAM pin routed clean.
+
+On the route SPEF the slowest register clock pin read 55.3 ps at SS
+(``u_basis.u_mul_x.carry_q[0]_reg/CLK``), against 87.3 ps on run 15's; run
+15 showed that this flow figure at SS stands close to sign-off's at TT. The
+project's insertion check read 309.7 ps from the clock pin there (run 15:
+328.3 ps).
+
+The ECO found no failing setup path to swap to SLVT (route WNS +10.6 ps, at
+the stage's 10 ps target), repaired hold with 591 buffers (1,497 endpoints
+under its 10 ps margin, from -3.1 ps; run 15 needed 203) and routed every
+signal net again from the guides, without a marker. The smaller split
+leaves drive their registers a few picoseconds earlier than the full ones
+beside them, which is the likely source of the extra hold buffers; that was
+not measured.
+
+The project's own checks on the final macro all pass (floorplan 423 items,
+scan shift through every chain, four-state reset, insertion, SLVT share
+2.1% of 124,679 cells):
+
+.. code-block:: text
+
+   core_clk  sinks  15395  min  231.7  mean  306.5  max  350.1 ps from the source  (u_basis.u_fir.history[297]_reg/CLK)
+   core_clk  driving cell and stub 41.5 ps
+   PASS core_clk: insertion 308.5 ps from the clock pin, limit 350 ps
+   PASS ring_clk: insertion 206.1 ps from the clock pin, limit 350 ps
+
+Rebuild from synthesis (run 17)
+===============================
+
+Run 17 rebuilt the macro on a new machine from a clean build folder with
+commit 243daa1, from synthesis to GDS, on 8 threads (``make final
+THREADS=8``, then ``make gds``). Synthesis gave the same 100,493 cells as
+run 14's netlist, and every stage's figures in the table above came out the
+same to the last digit (WNS, TNS, hold, cell count and area at place, cts,
+grt, route, eco and final); detailed routing again ended with no marker,
+and the ECO again swapped no cell, added 591 hold buffers and left no
+marker after routing every signal net again. The whole pipeline took about
+4 hours (synthesis 3 minutes; the route and ECO stages a little over an hour
+each).
+
+One slip cost half an hour and is listed as a weakness of the flow: the
+stamps hash the command-line overrides as written, so ``make gds`` without
+``THREADS=8`` (the setting's default) counted as a change for the stages
+whose scripts read the thread count, and began to rebuild cts and grt. It
+was stopped during grt; the cts database it rewrote matched the first one's
+figures, the grt folder was left without its database, and the GDS, views
+and checks were made from the untouched final database with make's ``-o``
+option. The sign-off run reads only the synthesized netlist and the final
+database and GDS.
+
+Sign-off
+========
+
+Run 16's first full sign-off run (with ``--record``) passed 26 checks and
+failed clocks and routing only because their pending rows still stood with
+nothing failing under them; the rows were removed. That run's second full
+run was cut off with its machine.
+
+Run 17's full sign-off run of the macro, with ``--record``, ended as below
+(excerpt of its log; the figures went to ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   PASS  clocks       24 of 24 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  slack        54 of 54 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   SIGNOFF PASS dpd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures: setup +11.674 ps at SS (``u_engine.u_gain.a_by_add_reg`` to
+``u_engine.u_gain.u_sum_a.s1_sum[17]_reg``), hold +3.235 ps, worst clock
+pin slew at TT 52.563 ps (``u_engine.lambda_inv[15]_reg/CLK``, 0 of 15,750
+pins over 60 ps), IR drop 1.17% on VDD and 0.84% on VSS (estimates: the
+SRAMs' power is what their views state), power 65.441 mW at the bench
+workload, no routing rule violation, open or short.
+
+The hand-off views were written from run 17's final database, one session
+for each corner, and the views check passed at all three corners (worst
+0.88 ps at SS, 0.81 ps at TT, 0.79 ps at FF, on ``coef_*`` outputs). The
+project's own checks passed on run 17 with the figures given above for run
+16 (floorplan 423 items, scan shift through 8 chains of 15,742 flops,
+four-state reset, insertion 308.5 ps from the clock pin, SLVT 2.1%).
+
+Row
+===
+
+The row was built to GDS on run 17's views (``make row-final``). Its full
+sign-off run must follow the macro's, since its levels check reads the
+macro's run, and takes about 70 minutes; it was not made in the session
+that made run 17, and ``row:levels`` and ``row:record`` stay pending.
