@@ -164,3 +164,18 @@ The row was built to GDS on run 17's views (``make row-final``). Its full
 sign-off run must follow the macro's, since its levels check reads the
 macro's run, and takes about 70 minutes; it was not made in the session
 that made run 17, and ``row:levels`` and ``row:record`` stay pending.
+
+The flat timing of the row (``make row-flat``: the macro's sign-off netlist
+and SS parasitics of run 17, the row flow's final netlist and parasitics)
+passed in every mode:
+
+.. code-block:: text
+
+   Paths, mode func                Setup SS ps   Hold FF ps
+   all paths                              11.7          5.6
+   abutted obs_out (36 pins)             618.6        144.9
+   abutted ring_out (9 pins)            4494.6        137.4
+   abutted scan_out (8 pins)             107.8        648.8
+   FLAT func: PASS
+   FLAT shift: PASS
+   FLAT capture: PASS
