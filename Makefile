@@ -22,14 +22,16 @@ all: place
 # ---------------------------------------------------------------------------
 # Content stamps
 # ---------------------------------------------------------------------------
-# A stage reruns when the hash of its inputs, the settings that its scripts
-# read and the command-line overrides changes, never for a date alone. The
-# stamp file is rewritten only when the hash differs.
+# A stage reruns when the hash of its inputs or of the settings that its
+# scripts read changes, never for a date alone. A command-line override
+# counts through the value that the scripts read, so one that equals the
+# default reruns nothing. The stamp file is rewritten only when the hash
+# differs.
 define stamp
 	@mkdir -p $(STAMPS)
 	@sha256sum $(1) > $@.files
 	@python3 flow/scripts/stage_settings.py $(1) >> $@.files
-	@{ cat $@.files; echo '$(MAKEOVERRIDES)'; } | sha256sum > $@.new
+	@{ cat $@.files; echo; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 

@@ -20,13 +20,13 @@ ROW_VIEWS_IN = $(ROW_MACRO_LEF) $(ROW_MACRO_LIB_SS) $(ROW_MACRO_LIB_FF) \
 # ---------------------------------------------------------------------------
 # Content stamps
 # ---------------------------------------------------------------------------
-# As for the macro: a stage reruns when the hash of its inputs, the settings
-# that its scripts read and the command-line overrides changes
+# As for the macro: a stage reruns when the hash of its inputs or of the
+# settings that its scripts read changes; an override counts by its value
 define row_stamp
 	@mkdir -p $(ROW_STAMPS)
 	@sha256sum $(1) > $@.files
 	@python3 flow/scripts/stage_settings.py $(1) >> $@.files
-	@{ cat $@.files; echo '$(MAKEOVERRIDES)'; } | sha256sum > $@.new
+	@{ cat $@.files; echo; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: row $(notdir $@) changed"; fi
 endef
 

@@ -123,6 +123,12 @@ and checks were made from the untouched final database with make's ``-o``
 option. The sign-off run reads only the synthesized netlist and the final
 database and GDS.
 
+The stamps were changed after run 17 to hash the values that a stage's
+scripts read and no longer the overrides as written. On a copy of run 17's
+synthesized netlist the floorplan stamp came out the same with no override
+and with ``THREADS=8``, and changed with ``THREADS=4`` and with
+``FP_DIE_HEIGHT=150``.
+
 Sign-off
 ========
 
