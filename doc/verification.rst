@@ -132,7 +132,7 @@ the netlist.
 
 The row bench (tb/tb_boninite_row.sv) runs both instances abutted, with
 CHAIN 0 in u_west and CHAIN 1 in u_east, each on its own closed loop from the
-case files row_chain0 and row_chain1. It has five runs, listed below.
+case files row_chain0 and row_chain1. It has six runs, listed below.
 
 ==========  ============================================================================
 Run         Purpose and expected outcome
@@ -152,6 +152,14 @@ stop        Twelve one-update blocks on u_west (row_stop0), each stopped near th
             its basis phase and run again, with STOP swept across that end, so that
             one lands in its last cycle. The published sets are unchanged by the stop,
             and u_east, never initialized, publishes nothing.
+core_reset  Both cores are reset (the row shares core_rst_n) while both chains process
+            block 1, and from before the reset the ring carries frames at most two idle
+            cycles apart. STATUS, FLAGS and BLOCKS then read zero. INIT and RUN are
+            written with UPDATE_COUNT at 1, each case's own count is written without a
+            CONTROL write, and the ring is left quiet. Only the reload at the first
+            quiet frame boundary can bring that count to the cores. Every set of both
+            cases, INIT's included, is compared at that count, and FLAGS stays zero
+            because the reload carries no command.
 ==========  ============================================================================
 
 The row shares one ring_rst_n, so its bench cannot release u_east alone in
@@ -162,11 +170,35 @@ start of the basis phase, so the stop run's sweep was placed from the
 sequencer's internal timing. If that delay moves by more than about five
 cycles, the run still passes but no longer stops in the last cycle.
 
-On run 13's netlist the row's mutant draw left nine survivors. The dense run
-catches six of them and the stop run one. Two survive: the reciprocal's zero
-flag of u_east, whose result is never used because a zero alpha always skips
-the update, and a carry bit of u_west's power multiplier that changes one
-rounding in about a thousand products before the filter dilutes it.
+On run 13's netlist the row's mutant draw left nine survivors, of which the
+dense run catches six and the stop run one. On run 17's netlist the draw
+caught 27 of 30 mutants over all modules and 19 of 20 in control logic. The
+four survivors are listed in the table below.
+
+======  =========================================  ==============================================
+Number  Mutant                                     Outcome
+======  =========================================  ==============================================
+2       Reciprocal zero flag of u_east stuck at 0  None. The flag's result is never used, because
+                                                   a zero alpha always skips the update.
+15      u_west.u_basis.u_mul_p.low_sum[6] stuck    Not caught, and no run was added for it. The
+        at 0                                       bit is a low partial sum of the power
+                                                   multiplier, whose error reaches the basis
+                                                   values only through rounding and then passes
+                                                   the filter.
+22      Lane 0 memory A enable of u_west stuck at  None. The stuck enable repeats A's last
+        1 at the SRAM pin                          access, the same case as the macro's lane 1
+                                                   memory B enable in section 6.
+101     idle_count != 2'd3 in the ring node of     core_reset. The ring node never sees a quiet
+        u_east stuck at 0                          frame boundary, so the reload after a core
+                                                   reset never comes and the core keeps the count
+                                                   of 1.
+======  =========================================  ==============================================
+
+Survivor 101 was checked on a scratch copy of the RTL with the condition held
+at 0. core_reset fails on the copy with the mutant in u_east alone (every
+word of publications 1 to 3 of chain 1 differs), in u_west alone (chain 0)
+and in both, while the other five runs pass on the copy with the mutant in
+both. Every run passes on the RTL itself.
 
 6 Mutants
 =========

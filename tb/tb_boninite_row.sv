@@ -630,6 +630,30 @@ module tb_boninite_row;
     ring_unlock();
   endtask
 
+  // Reads for the chip's other instances (HOP 2 to 7), each started after
+  // two idle ring cycles, keep every gap shorter than the four quiet cycles
+  // that a reload waits for. Frames of other processes still get the ring.
+  bit ring_busy = 1'b0;
+
+  task automatic keep_ring_busy();
+    longint first_edge;
+    int     idle;
+    int     hop;
+    idle = 0;
+    hop = 2;
+    while (ring_busy) begin
+      @(posedge ring_clk);
+      idle = (ring_in_frame === 1'b1) ? 0 : idle + 1;
+      if (ring_busy && idle >= 2 && !ring_locked) begin
+        ring_locked = 1'b1;
+        ring_send_unlocked({40'd0, 8'($urandom), REG_ID, 4'h8, 4'(hop)}, 3, first_edge);
+        ring_locked = 1'b0;
+        idle = 0;
+        hop = (hop == 7) ? 2 : hop + 1;
+      end
+    end
+  endtask
+
   function automatic bit register_writable(input logic [7:0] address);
     return (address >= 8'h01 && address <= 8'h04) ||
            (address >= 8'h08 && address <= 8'h0A) ||
@@ -986,14 +1010,18 @@ module tb_boninite_row;
     @(posedge core_clk);
   endtask
 
-  task automatic run_chain_blocks(input int chain);
-    for (int block = 0; block < block_total[chain]; block++) begin
+  task automatic run_chain_block_range(input int chain, input int first, input int last);
+    for (int block = first; block <= last; block++) begin
       wait_publications(chain, block_send_after(chain, block) + 1, chain_timeout(chain),
                         $sformatf("before block %0d", block));
       send_block(chain, block);
       $display("NOTE [%s] chain %0d block %0d window from core edge %0d to %0d", test_name, chain, block,
                window_first_edge[chain*MAX_BLOCKS + block], window_last_edge[chain*MAX_BLOCKS + block]);
     end
+  endtask
+
+  task automatic run_chain_blocks(input int chain);
+    run_chain_block_range(chain, 0, block_total[chain] - 1);
   endtask
 
   // Both resets, ID through both nodes, each chain's registers through its
@@ -1240,6 +1268,92 @@ module tb_boninite_row;
     final_checks();
   endtask
 
+  // Core reset of the row while both chains adapt. From before the reset
+  // the ring carries frames at most two idle cycles apart, which holds back
+  // the reload that the reset requests. INIT and RUN are written in that
+  // time with UPDATE_COUNT at 1, then each case's count is written without
+  // a CONTROL write. Only the reload at the first quiet frame boundary can
+  // bring that count to the cores, and every block after it is compared at
+  // the case's count.
+  task automatic run_core_reset();
+    logic [7:0] case_count [0:1];
+    longint     quiet_edge;
+    start_chains();
+    fork
+      run_chain_block_range(0, 0, 1);
+      run_chain_block_range(1, 0, 1);
+    join
+    wait_publications(0, 2, chain_timeout(0), "block 0");
+    wait_publications(1, 2, chain_timeout(1), "block 0");
+    core_cycles(3000);
+    expect_equal("chain 0 publications before the core reset", pub_count[0], 2);
+    expect_equal("chain 1 publications before the core reset", pub_count[1], 2);
+
+    // Reset pulse with the ring busy
+    ring_busy = 1'b1;
+    fork
+      keep_ring_busy();
+    join_none
+    ring_cycles(4);
+    $display("NOTE [%s] core reset at core edge %0d, ring edge %0d", test_name, core_edge, ring_edge);
+    pub_forbidden[0] = 1'b1;
+    pub_forbidden[1] = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (6) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    for (int k = 0; k < 512; k++)
+      core_registers[k] = register_default(8'(k % 256));
+
+    // Uninitialized, no command replayed, core counters cleared
+    for (int chain = 0; chain < 2; chain++) begin
+      wait_register(chain, REG_STATUS, 8'hFF, 8'h00, "STATUS after the core reset");
+      check_register(chain, REG_FLAGS, 8'h00, "FLAGS after the core reset");
+      check_register(chain, REG_BLOCKS, 8'h00, "BLOCKS after the core reset");
+    end
+
+    // INIT and RUN with a count of one
+    for (int chain = 0; chain < 2; chain++) begin
+      case_count[chain] = ring_registers[256*chain + REG_UPDATE_COUNT];
+      ring_write(4'(chain), REG_UPDATE_COUNT, 8'd1);
+      pub_count[chain] = 0;
+    end
+    initialize(0);
+    initialize(1);
+    ring_write(4'd0, REG_CONTROL, CMD_RUN);
+    ring_write(4'd1, REG_CONTROL, CMD_RUN);
+    wait_apply();
+    wait_register(0, REG_STATUS, 8'hFF, STATUS_INITIALIZED | STATUS_RUNNING, "STATUS after RUN");
+    wait_register(1, REG_STATUS, 8'hFF, STATUS_INITIALIZED | STATUS_RUNNING, "STATUS after RUN");
+
+    // Case counts in the ring domain alone
+    ring_write(4'd0, REG_UPDATE_COUNT, case_count[0]);
+    ring_write(4'd1, REG_UPDATE_COUNT, case_count[1]);
+
+    // Quiet ring, then the reload
+    ring_busy = 1'b0;
+    ring_lock();
+    quiet_edge = ring_edge;
+    ring_unlock();
+    ring_cycles(8);
+    $display("NOTE [%s] ring quiet from ring edge %0d, core edge %0d", test_name, quiet_edge, core_edge);
+    for (int k = 0; k < 512; k++)
+      core_registers[k] = ring_registers[k];
+    for (int chain = 0; chain < 2; chain++) begin
+      check_register(chain, REG_STATUS, STATUS_INITIALIZED | STATUS_RUNNING, "STATUS after the reload");
+      check_register(chain, REG_FLAGS, 8'h00, "FLAGS after the reload");
+    end
+
+    // Every block of both cases from INIT's set
+    fork
+      run_chain_blocks(0);
+      run_chain_blocks(1);
+    join
+    wait_publications(0, pub_total[0], chain_timeout(0), "last block");
+    wait_publications(1, pub_total[1], chain_timeout(1), "last block");
+    final_checks();
+  endtask
+
   // STOP near the end of the basis phase of each block of u_west, then RUN.
   // With one update per block the published set is the same whether STOP
   // aborts the basis phase (the block runs again after RUN) or ends the
@@ -1324,6 +1438,7 @@ module tb_boninite_row;
       "stop":       run_stop();
       "ring":       run_ring();
       "ring_reset": run_ring_reset();
+      "core_reset": run_core_reset();
       default:      fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
