@@ -198,7 +198,9 @@ Survivor 101 was checked on a scratch copy of the RTL with the condition held
 at 0. core_reset fails on the copy with the mutant in u_east alone (every
 word of publications 1 to 3 of chain 1 differs), in u_west alone (chain 0)
 and in both, while the other five runs pass on the copy with the mutant in
-both. Every run passes on the RTL itself.
+both. Every run passes on the RTL itself. In the row's next full sign-off
+run on run 17's netlist, with the six runs, core_reset caught mutant 101
+and the control draw caught 20 of 20. Mutants 2, 15 and 22 survived again.
 
 6 Mutants
 =========

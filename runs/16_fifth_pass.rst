@@ -168,8 +168,33 @@ Row
 
 The row was built to GDS on run 17's views (``make row-final``). Its full
 sign-off run must follow the macro's, since its levels check reads the
-macro's run, and takes about 70 minutes; it was not made in the session
-that made run 17, and ``row:levels`` and ``row:record`` stay pending.
+macro's run, and takes about 75 minutes, most of it in DRC. The first full
+run (commit 474e7e6, with --record) passed 27 checks and failed levels and
+record only because their pending rows, ``row:levels`` and ``row:record``,
+had nothing failing under them. The rows were removed and the run was made
+again (commit 18f7978, with --record and the row bench's new core_reset
+run). It ended SIGNOFF PASS with the lines below.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 204 s
+   PASS  mutants      2 of 2 items passed, 1718 s
+   PASS  lvs          7 of 7 items passed, 2046 s
+   PASS  drc          3 of 3 items passed, 4446 s
+         note: the deck ran on 227 of the die's 1134 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS row: 28 passed; not applicable: frozen, antenna, rebuilt, goals, faults, record
+
+The row's figures are setup +44.1 ps and hold +21.8 ps at the row's own
+registers and ports over the macro's views, and 131.0 mW for both
+instances. The DRC deck ran on a sample of 227 of 1,134 windows, as the
+sign-off command draws them, so the rest of the row's GDS was not checked by
+these two runs. The LVS check traced the GDS's metal and vias to the cells'
+and the macros' pins, and did not look inside the macro. In the second run
+the mutant draw caught 27 of 30 mutants over all modules and 20 of 20 in
+control logic. The control survivor of the first run (the ring node's
+quiet-cycle count stuck, which stops the reload after a core reset) is now
+caught by core_reset.
 
 The flat timing of the row (``make row-flat``: the macro's sign-off netlist
 and SS parasitics of run 17, the row flow's final netlist and parasitics)

@@ -14,3 +14,16 @@ dpd,setup_slack_ns,0.011674
 dpd,synth_cells,101205
 dpd,timed_endpoints,114127
 dpd,wire_length_um,616296
+row,cell_area_um2,31.0554
+row,core_area_um2,104612
+row,die_area_um2,106420
+row,excepted_endpoints,22
+row,exceptions,11
+row,hold_slack_ns,0.021819
+row,max_delays_ns,6.17647
+row,period_ns,1.17647
+row,power_mw,131.045
+row,setup_slack_ns,0.044063
+row,synth_cells,0
+row,timed_endpoints,931
+row,wire_length_um,4543.36
