@@ -218,3 +218,32 @@ The points below concern the chip team.
 * Abutted instances connect every east port to the next instance's west port
   with no routing at the top. The pins sit on M4 at the same y on both edges.
 * The block's supply pins are its M7 straps. The chip's M8 straps cross them.
+* The chip's clock tree must allow for the macro's own insertion. At SS the
+  registers' mean clock arrival is 239.0 ps early and 275.5 ps late on
+  core_clk, and 168.9 ps and 193.6 ps on ring_clk, counted from the clock
+  pins (run 17, register arrival file of the SS view).
+
+9 Hand-off files
+================
+
+The files handed to chip integration are built from a clean checkout by the
+make targets in the table below. Each path is under ``build/dpd/``.
+
+====================  ============  ===============================================
+File                  Target        Contents
+====================  ============  ===============================================
+final/dpd_final.gds   gds           Layout, the SRAMs as references to their cells
+views/boninite_dpd    views         Abstract: west and east pins on M4, south
+.lef                                and north pins on M5, supply straps on M7,
+                                    obstructions
+views/boninite_dpd    views         Timing model at SS, TT and FF, one session a
+_{ss,tt,ff}.lib                     corner, written without a driving cell on the
+                                    clock ports
+views/boninite_dpd    views         Mean register clock arrival of both clocks at
+_{ss,tt,ff}.arrival                 each corner
+views/boninite_dpd    views         Parasitics of the routed macro, one file a
+_{ss,tt,ff}.spef                    corner
+final/dpd_final.v     final         Netlist, and dpd_final_pg.v with supply pins
+flow/constraints/     (committed)   Constraints of the modes func, shift and
+dpd_*.sdc                           capture, by clock and interface
+====================  ============  ===============================================
