@@ -210,3 +210,32 @@ passed in every mode:
    FLAT func: PASS
    FLAT shift: PASS
    FLAT capture: PASS
+
+Further DRC windows
+===================
+
+The DRC check runs the deck on a sample of windows, so each level's GDS was
+also run through the check alone with another draw (``--only drc --seed
+1``). The results are below.
+
+=====  ======================  ====================  =======
+Level  Windows, sign-off run   Windows, seed 1       Result
+=====  ======================  ====================  =======
+dpd    100 of 496              100 of 496            PASS
+row    227 of 1,134            227 of 1,134          PASS
+=====  ======================  ====================  =======
+
+The two draws of a level may overlap, so together they cover at most 200 of
+the macro's 496 windows and 454 of the row's 1,134. The rest of each GDS
+was not run through the deck.
+
+Rebuild from a clean clone
+==========================
+
+Run 18 is ``make signoff`` on a clean clone of commit 474e7e6, whose flow
+differs from run 17's only in the stamps, on 8 threads. Its synthesis, placement, tree,
+global-route, route and ECO figures equal run 17's exactly (ECO: setup
++10.6 ps, hold +10.0 ps, 130,225 cells, 61.6%). It had reached the final
+stage when this record was written, so its GDS, views and sign-off runs are
+not part of it.
+
