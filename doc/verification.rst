@@ -287,3 +287,25 @@ Control logic (bar 14)     18 of 20    19 of 20
 Twelve runs on the RTL     29.4 s      29.6 s
 =========================  ==========  ==========
 
+A second draw of the sign-off mutant check (``--seed 1``) on the same RTL
+fails the bar over all modules. It caught 24 of 30 (22 by a failing run, 2
+by the watchdog), with 3 proved equivalent and 1 set aside, and 17 of 20 in
+control logic. The survivors are listed in the table below. No run has been
+written for them yet, so the bench is weaker than the first draw shows, and
+this stays open.
+
+======  ===================================================================
+Number  Mutant
+======  ===================================================================
+0       dpd_fir16 line 36: '~first' stuck at 1 (u_basis.u_fir.filled)
+14      Lane 0 memory B enable stuck at 1 at the SRAM pin, the case of
+        lane 1 memory B argued above
+21      One coefficient-store clock gate clocked from an inverted clock
+27      dpd_fadd line 157: the far-path overflow term stuck at 0
+        (u_lane1.u_add_re.too_big)
+29      dpd_fmul line 144: bit 1 of step stuck at 0 (u_lane1.u_mul_l_im)
+31      dpd_fadd line 49: bit 4 of trailing stuck at 1 (u_gain.u_add0)
+94      prefill_end stuck at 0 in the blk_done term of STOP in the prefill
+98      update_cycles_valid's start term stuck at 1
+102     load_active stuck at 1
+======  ===================================================================

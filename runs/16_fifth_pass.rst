@@ -229,6 +229,22 @@ The two draws of a level may overlap, so together they cover at most 200 of
 the macro's 496 windows and 454 of the row's 1,134. The rest of each GDS
 was not run through the deck.
 
+Second mutant draw
+==================
+
+The macro's mutant check was run alone with another draw (``--only mutants
+--seed 1``) on the frozen RTL. It failed the bar over all modules:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 700 s
+         fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent, 1 set aside)
+
+The control draw passed (17 of 20). The nine survivors are listed in the
+verification plan, section 6, and no run has been written for them yet. The
+sign-off run's own draw passes, so the bench's strength rests on that draw,
+which is listed as a weakness.
+
 Rebuild from a clean clone
 ==========================
 
