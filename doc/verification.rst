@@ -202,6 +202,25 @@ both. Every run passes on the RTL itself. In the row's next full sign-off
 run on run 17's netlist, with the six runs, core_reset caught mutant 101
 and the control draw caught 20 of 20. Mutants 2, 15 and 22 survived again.
 
+A second draw of the row's mutant check (``--seed 1``) fails the bar over
+all modules. It caught 24 of 30, with 2 proved equivalent and 1 set aside,
+and 17 of 20 in control logic. No run has been written yet for its
+survivors, listed in the table below, and this stays open.
+
+======  ===================================================================
+Number  Mutant
+======  ===================================================================
+5       u_east: prefill_end inverted in the state's STOP term
+8       u_west: a trailing-bit condition of the coef_q conversion inverted
+12      u_east lane 1 memory B enable stuck at 1 at the SRAM pin
+16      u_west: bit 5 of a tail fix-to-float result stuck at 1
+19      u_east: bit 6 of a square-root trial value stuck at 0
+31      u_west: bit 16 of the coef_i conversion's saturation test stuck at 0
+96      u_east: the gain unit's last_pipe reset term stuck at 0
+104     u_east: the turnaround count's start term stuck at 1
+105     u_west: init_done stuck at 1
+======  ===================================================================
+
 6 Mutants
 =========
 

@@ -242,8 +242,10 @@ The macro's mutant check was run alone with another draw (``--only mutants
 
 The control draw passed (17 of 20). The nine survivors are listed in the
 verification plan, section 6, and no run has been written for them yet. The
-sign-off run's own draw passes, so the bench's strength rests on that draw,
-which is listed as a weakness.
+row's check, run the same way on run 17's row netlist, failed alike (24 of
+30 over all modules, 17 of 20 in control logic; verification plan, section
+5). The sign-off runs' own draws pass, so the benches' strength rests on
+those draws, which is listed as a weakness.
 
 Rebuild from a clean clone
 ==========================
