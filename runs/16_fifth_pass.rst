@@ -253,7 +253,8 @@ Rebuild from a clean clone
 Run 18 is ``make signoff`` on a clean clone of commit 474e7e6, whose flow
 differs from run 17's only in the stamps, on 8 threads. Its synthesis, placement, tree,
 global-route, route and ECO figures equal run 17's exactly (ECO: setup
-+10.6 ps, hold +10.0 ps, 130,225 cells, 61.6%). It had reached the final
-stage when this record was written, so its GDS, views and sign-off runs are
-not part of it.
++10.6 ps, hold +10.0 ps, 130,225 cells, 61.6%) and its final stage matched
+too (setup +11.7 ps, hold +3.2 ps). Its GDS and views were written, and its
+sign-off runs had not ended when this record was written, so they are not
+part of it.
 
