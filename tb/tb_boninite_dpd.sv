@@ -1205,6 +1205,7 @@ module tb_boninite_dpd;
       int          phase_two;
       int          event_block;
       logic [35:0] probe;
+      logic [15:0] cycles;
       start_case(next_entry);
       event_block = int'(meta_memory[6]);
       phase_two = block_total;
@@ -1242,7 +1243,17 @@ module tb_boninite_dpd;
       expect_equal("publication of INIT in phase two", pub_count, meta_memory[5]);
       core_reset_then_init();
       run_command();
-      run_blocks(phase_two, block_total - 1);
+
+      // The core reset cleared UPDATE_CYCLES, and a block of one update has
+      // no two update starts, so the register must still read zero.
+      run_blocks(phase_two, phase_two);
+      wait_publications(block_send_after(phase_two) + 2, block_timeout(238) * 2,
+                        $sformatf("block %0d", phase_two));
+      settle();
+      read_register16(REG_UPDATE_CYCLES, cycles);
+      expect_equal($sformatf("updates of block %0d", phase_two), block_updates[phase_two], 1);
+      expect_equal("UPDATE_CYCLES after a block of one update since the core reset", cycles, 0);
+      run_blocks(phase_two + 1, block_total - 1);
       wait_publications(pub_total, block_timeout(238) * 2, "last block");
       final_checks(STATUS_INITIALIZED | STATUS_RUNNING);
     endtask

@@ -232,7 +232,8 @@ def core_reset():
     regs = base_registers(update_count=4)
     case = Case("core_reset", "phase 1: blocks 0 and 1 pipelined, block 1 written with flags bit 0 (third "
                 "CONTROL write); core reset during block 1, which is never published; phase 2: INIT "
-                "(publication 2) and RUN, blocks 2 and 3 pipelined",
+                "(publication 2) and RUN, block 2 written with UPDATE_COUNT 1, then block 3 written with "
+                "UPDATE_COUNT 4 once publication 3 has ended",
                 seed=104, regs=regs, event_block=1, phase2_publication=2)
     case.block(0)
     case.unpublished_block(0, write=True)
@@ -240,8 +241,8 @@ def core_reset():
 
     case.model.reset()
     case.model.init(regs.delta_inv)
-    case.block(2)
-    case.block(2)
+    case.block(2, registers=regs.with_values(update_count=1), write=True)
+    case.block(3, write=True)
     case.flags_end = case.model.flags
     return case
 
