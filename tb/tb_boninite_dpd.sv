@@ -1455,12 +1455,92 @@ module tb_boninite_dpd;
       check_register(REG_STATUS, STATUS_INITIALIZED, "STATUS after STOP and INIT");
 
       // Block 3 waits in its bank until RUN
-      run_blocks(3, block_total - 1);
+      run_blocks(3, 3);
       core_cycles(3000);
       pub_forbidden = 1'b0;
       run_command();
+      wait_publications(5, block_timeout(8), "block 3");
+      write_control(CMD_STOP);
+      wait_apply();
+      settle();
+      check_register(REG_STATUS, STATUS_INITIALIZED, "STATUS after STOP once block 3 is published");
+
+      stop_search(4);
       wait_publications(pub_total, block_timeout(238) * 2, "last block");
       final_checks(STATUS_INITIALIZED | STATUS_RUNNING);
+    endtask
+
+    // RUN with a one-update block waiting in its bank, and STOP offset ring
+    // cycles later. A STOP that acts before the update starts publishes
+    // nothing and leaves the bank full, a later one lets the block publish.
+    // Either way the sequencer must end up stopped with nothing pending.
+    task automatic stop_probe(input int offset, output int early);
+      longint run_edge;
+      longint stop_edge;
+      int     pubs;
+      pubs = pub_count;
+      ring_lock();
+      ring_send_unlocked({40'd0, CMD_RUN, REG_CONTROL, 8'h00}, 3, run_edge);
+      while (ring_edge < run_edge + offset - 1)
+        @(posedge ring_clk);
+      ring_send_unlocked({40'd0, CMD_STOP, REG_CONTROL, 8'h00}, 3, stop_edge);
+      ring_unlock();
+      core_registers_reload();
+      expect_equal("ring edge of STOP after RUN", stop_edge, run_edge + offset);
+
+      core_cycles(UPDATE_CYCLES_LIMIT + 256);
+      settle();
+      check_register(REG_STATUS, STATUS_INITIALIZED, $sformatf("STATUS after STOP %0d ring cycles after RUN", offset));
+      early = (pub_count == pubs) ? 1 : 0;
+      $display("NOTE %s [%s] STOP %0d ring cycles after RUN: %s", now_text(), test_name, offset,
+               early != 0 ? "before the update, bank kept" : "after the update started, published");
+    endtask
+
+    // Bisection of the STOP offset between one that must act before the
+    // update (the basis phase alone takes 4,118 cycles) and one that the
+    // block schedule puts after it. It ends with a STOP one ring cycle
+    // ahead of one that let the update run, so within the engine's last
+    // cycles before its first update. Blocks not used are then run.
+    task automatic stop_search(input int first);
+      int early_offset;
+      int late_offset;
+      int offset;
+      int block;
+      int early;
+      int early_probes;
+      bit waiting;
+      early_offset = int'($floor(4118.0 * core_period_ns / ring_period_ns)) - 2;
+      late_offset = int'($ceil(real'(BASIS_CYCLES_LIMIT + UPDATE_CYCLES_LIMIT + 64) * core_period_ns / ring_period_ns)) + 2;
+      early_probes = 0;
+      block = first;
+      waiting = 1'b0;
+      pub_forbidden = 1'b0;
+      while (late_offset - early_offset > 1 && block < block_total) begin
+        if (!waiting) begin
+          run_blocks(block, block);
+          waiting = 1'b1;
+        end
+        offset = (early_offset + late_offset) / 2;
+        stop_probe(offset, early);
+        if (early != 0) begin
+          early_offset = offset;
+          early_probes = early_probes + 1;
+        end else begin
+          late_offset = offset;
+          waiting = 1'b0;
+          block = block + 1;
+        end
+      end
+      expect_true($sformatf("STOP search needs more than the %0d blocks of the case", block_total - first),
+                  late_offset - early_offset <= 1);
+      expect_true("no STOP landed in the last ring cycle before the first update", early_probes > 0);
+      $display("NOTE [%s] the first update starts between %0d and %0d ring cycles after RUN",
+               test_name, early_offset, late_offset);
+
+      run_command();
+      if (!waiting)
+        block = block - 1;
+      run_blocks(block + 1, block_total - 1);
     endtask
 
     // Skipped updates, then saturation after CLEAR, STOP and INIT
