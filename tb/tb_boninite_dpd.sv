@@ -132,7 +132,7 @@ module tb_boninite_dpd;
   logic [35:0] coef_memory   [0:32*MAX_PUBS-1];
   logic [39:0] blocks_memory [0:MAX_BLOCKS-1];
   logic [15:0] regs_memory   [0:MAX_REGS-1];
-  logic [31:0] meta_memory   [0:7];
+  logic [31:0] meta_memory   [0:15];
 
   int block_total = 0;
   int pub_total = 0;
@@ -1543,30 +1543,54 @@ module tb_boninite_dpd;
       run_blocks(block + 1, block_total - 1);
     endtask
 
-    // Skipped updates, then saturation after CLEAR, STOP and INIT
+    // Phases of one case, each after CLEAR, STOP, its register list and
+    // INIT: skipped updates, saturation, a rounding decided by a sticky bit
+    // and sums that carry past the largest finite value.
     task automatic run_alpha_ovf();
       int next_entry;
       int after_list;
-      int phase_two;
-      start_case(next_entry);
-      phase_two = block_total;
-      for (int block = block_total - 1; block >= 0; block--)
-        if (block_send_after(block) >= int'(meta_memory[5]))
-          phase_two = block;
-      run_blocks(0, phase_two - 1);
-      wait_publications(int'(meta_memory[5]), block_timeout(238) * 2, "phase one");
-      settle();
-      check_register(REG_FLAGS, 8'(meta_memory[2]), "FLAGS at the end of phase one");
+      int phases;
+      int first_block;
+      int last_block;
+      int phase_publication [1:5];
+      int phase_flags [1:4];
+      phase_publication[2] = int'(meta_memory[5]);
+      phase_publication[3] = int'(meta_memory[8]);
+      phase_publication[4] = int'(meta_memory[10]);
+      phase_flags[1] = int'(meta_memory[2]);
+      phase_flags[2] = int'(meta_memory[7]);
+      phase_flags[3] = int'(meta_memory[9]);
+      phases = 1;
+      while (phases < 4 && phase_publication[phases + 1] != 0)
+        phases = phases + 1;
+      phase_publication[phases + 1] = pub_total;
+      phase_flags[phases] = int'(meta_memory[3]);
 
-      write_control(CMD_CLEAR | CMD_STOP);
-      wait_apply();
-      settle();
-      check_register(REG_FLAGS, 8'h00, "FLAGS after CLEAR and STOP");
-      check_register(REG_STATUS, STATUS_INITIALIZED, "STATUS after STOP");
-      apply_register_list(next_entry, after_list);
-      initialize();
-      run_command();
-      run_blocks(phase_two, block_total - 1);
+      start_case(next_entry);
+      first_block = 0;
+      for (int phase = 1; phase <= phases; phase++) begin
+        if (phase > 1) begin
+          write_control(CMD_CLEAR | CMD_STOP);
+          wait_apply();
+          settle();
+          check_register(REG_FLAGS, 8'h00, $sformatf("FLAGS after CLEAR and STOP before phase %0d", phase));
+          check_register(REG_STATUS, STATUS_INITIALIZED, $sformatf("STATUS after STOP before phase %0d", phase));
+          apply_register_list(next_entry, after_list);
+          next_entry = after_list;
+          initialize();
+          run_command();
+        end
+        last_block = first_block;
+        while (last_block < block_total && block_send_after(last_block) < phase_publication[phase + 1])
+          last_block = last_block + 1;
+        run_blocks(first_block, last_block - 1);
+        first_block = last_block;
+        if (phase < phases) begin
+          wait_publications(phase_publication[phase + 1], block_timeout(238) * 2, $sformatf("phase %0d", phase));
+          settle();
+          check_register(REG_FLAGS, 8'(phase_flags[phase]), $sformatf("FLAGS at the end of phase %0d", phase));
+        end
+      end
       wait_publications(pub_total, block_timeout(238) * 2, "last block");
       final_checks(STATUS_INITIALIZED | STATUS_RUNNING);
     endtask

@@ -85,6 +85,7 @@ class Case:
     discards: int = 0
     phase2_publication: int = 0
     event_block: int = 0xFF
+    phases: list = field(default_factory=list)
 
     def __post_init__(self):
         self.rng = np.random.default_rng(self.seed)
@@ -120,6 +121,19 @@ class Case:
         self.model.run_block(*x, *y, words, registers.taps, registers)
         return self.model.records[start:]
 
+    def next_phase(self, registers, names):
+        """CLEAR, STOP, the register list of names and INIT. The flags of
+        the phase that ends are kept for meta.hex."""
+        if self.phase2_publication:
+            self.phases.append(dict(flags=self.model.flags, writes=register_writes(registers, names),
+                                    publication=len(self.publications)))
+        else:
+            self.flags_phase1 = self.model.flags
+            self.later_writes = register_writes(registers, names)
+            self.phase2_publication = len(self.publications)
+        self.model.flags = 0
+        self.model.init(registers.delta_inv)
+
     def unpublished_block(self, send_after, registers=None, write=False):
         """A block that is sent but lost (core reset during its processing)."""
         registers = registers or self.regs
@@ -154,6 +168,8 @@ def render_case(case):
     regs = [f"{a:02X}{d:02X}" for a, d in register_writes(case.regs)] + [f"{END:04X}"]
     if case.later_writes:
         regs += [f"{a:02X}{d:02X}" for a, d in case.later_writes] + [f"{END:04X}"]
+    for phase in case.phases:
+        regs += [f"{a:02X}{d:02X}" for a, d in phase["writes"]] + [f"{END:04X}"]
     put("regs.hex", regs)
 
     put("blocks.hex", [f"{b.send_after:02X}{b.align:04X}{b.count:02X}{b.flags:02X}" for b in case.blocks])
@@ -165,14 +181,15 @@ def render_case(case):
         coef += [f"{(int(q) & 0x3FFFF) << 18 | (int(i) & 0x3FFFF):09X}" for i, q in words]
     put("coef.hex", coef)
 
-    put("meta.hex", [
-        f"// sequence: {case.sequence}",
-        "// lines: blocks, publications, FLAGS at the end of phase 1, FLAGS at the end, "
-        "WINDOW_DISCARDS at the end, first publication of phase 2 (0: one phase), special block (FF: none)",
-        f"{len(case.blocks):02X}", f"{len(case.publications):02X}", f"{case.flags_phase1:02X}",
-        f"{case.flags_end:02X}", f"{case.discards:02X}", f"{case.phase2_publication:02X}",
-        f"{case.event_block:02X}",
-    ])
+    lines = "// lines: blocks, publications, FLAGS at the end of phase 1, FLAGS at the end, " \
+            "WINDOW_DISCARDS at the end, first publication of phase 2 (0: one phase), special block (FF: none)"
+    values = [len(case.blocks), len(case.publications), case.flags_phase1, case.flags_end, case.discards,
+              case.phase2_publication, case.event_block]
+    if case.phases:
+        lines += ", then for phases 3 and 4: FLAGS at the end of the phase before, first publication (0: none)"
+        for phase in case.phases + [dict(flags=0, publication=0)] * (2 - len(case.phases)):
+            values += [phase["flags"], phase["publication"]]
+    put("meta.hex", [f"// sequence: {case.sequence}", lines] + [f"{value:02X}" for value in values])
     return files
 
 
@@ -290,24 +307,34 @@ def alpha_ovf():
     regs = base_registers(update_count=4, lambda_=minus_one, lambda_inv=minus_one, delta_inv=f24.ONE)
     case = Case("alpha_ovf", "phase 1: lambda -1, blocks 0 and 1 pipelined, every update skipped; "
                 "phase 2: CLEAR, STOP, second register list, INIT (publication 3), RUN, blocks 2 and 3 "
-                "pipelined with DELTA_INV 2^120",
-                seed=108, regs=regs, phase2_publication=3)
+                "pipelined with DELTA_INV 2^120; phase 3: the same with the third list, block 4 of one "
+                "update whose t_0 is rounded up by its sticky bit alone; phase 4: the same with the fourth "
+                "list, block 5 of one update whose pass-2 sums on the diagonal carry past the largest "
+                "finite value in lane 1 only",
+                seed=108, regs=regs)
     for send_after in (0, 0):
         records = case.block(send_after, rms=0.1, peak=0.3)
         assert all(record.skipped for record in records)
     assert all((words == case.publications[0]).all() for words in case.publications)
-    case.flags_phase1 = case.model.flags
 
     lam, lam_inv = lam_bits(0.99)
     changed = regs.with_values(lambda_=lam, lambda_inv=lam_inv, delta_inv=f24.encode(2.0 ** 120)[0],
                                p_limit=f24.MAX_FINITE)
-    case.later_writes = register_writes(changed, ["lambda_", "lambda_inv", "delta_inv", "p_limit"])
-    case.model.flags = 0
-    case.model.init(changed.delta_inv)
+    case.next_phase(changed, ["lambda_", "lambda_inv", "delta_inv", "p_limit"])
     case.block(3, registers=changed)
     case.block(3, registers=changed)
+    assert case.model.flags & dm.FLAG_OVERFLOW
+
+    sticky = changed.with_values(update_count=1, **STICKY_REGISTERS)
+    case.next_phase(sticky, ["update_count", "lambda_", "lambda_inv", "delta_inv", "taps"])
+    case.given_block(len(case.publications) - 1, *sticky_block(), registers=sticky)
+    assert case.model.flags == 0
+
+    carry = sticky.with_values(**CARRY_REGISTERS)
+    case.next_phase(carry, ["lambda_", "lambda_inv", "delta_inv", "taps"])
+    case.given_block(len(case.publications) - 1, *carry_block(), registers=carry)
     case.flags_end = case.model.flags
-    assert case.flags_end & dm.FLAG_OVERFLOW
+    assert case.flags_end == dm.FLAG_OVERFLOW
     return case
 
 
@@ -331,6 +358,52 @@ def half_unit_block(taps):
     y_i[18] = phi_i[0][18] - 1024
     y_q[18] = 1024
     return (x_i, x_q), (y_i, y_q)
+
+
+# Block of one update from INIT with P = I whose t_0 is rounded up by its
+# sticky bit alone. TAP0 = 0x7FFF and x(18) = (725, 3) give u_0 = (725, 3) /
+# 2^15 and u_4 = (16, 0) / 2^15, and every other u_i is zero. The Q product
+# 9 * 2^-30 lies 16 binades below the I product, so its leading bit is the
+# round bit of t_0 and its other set bit reaches the sum only as the sticky
+# bit. t_0 dominates alpha, because LAMBDA is 2^-40, and e(18) makes w_0 about
+# 3.5, where every unit in the last place of w_0 is a Q3.15 unit.
+STICKY_REGISTERS = dict(lambda_=f24.encode(2.0 ** -40)[0], lambda_inv=f24.ONE, delta_inv=f24.ONE,
+                        taps=(0x7FFF, 0, 0, 0, 0, 0, 0, 0))
+
+
+def single_sample(n, x, y):
+    block = [np.zeros(dm.BLOCK, dtype=np.int64) for _ in range(4)]
+    block[0][n], block[1][n] = x
+    block[2][n], block[3][n] = y
+    return (block[0], block[1]), (block[2], block[3])
+
+
+def sticky_block():
+    return single_sample(18, (725, 3), (-1074, 1423))
+
+
+# Block of one update from INIT whose pass-2 sums on the diagonal carry past
+# the largest finite value in lane 1 and stay below it in lane 0. With P =
+# -(2 - 2^-15) I and LAMBDA_INV = 2^127, lambda_inv P_ii is exactly the
+# negative largest finite value, and P'_ii adds -h |pi_i|^2 to it. The
+# samples -3a, 2a, 2a, 2a, -a, -a, -a (a = 3277) and every tap at 0x7FFF make
+# each basis value of n = 15 to 18 the sum of v_k over these samples, which
+# is a^k (-3^k + 3 * 2^k - 3): zero for orders 1 and 2, and for orders 3 to 8
+# -198, -119, -50, -18, -7 and -2 units. Lane 1 holds orders 3, 4, 6 and 8,
+# lane 0 orders 1, 2, 5 and 7. LAMBDA = 4 puts h |pi_i|^2 at 1.2 units in the
+# last place of the largest value for order 3, so its sums carry out with no
+# rounding carry, at 0.43 units for order 4 and at 0.08 or less in lane 0, so
+# those round back to the largest value. y is zero, so w stays at INIT's set.
+CARRY_REGISTERS = dict(lambda_=f24.encode(4.0)[0], lambda_inv=f24.encode(2.0 ** 127)[0],
+                       delta_inv=f24.neg(f24.encode(2.0 - 2.0 ** -15)[0]), taps=(0x7FFF,) * 8)
+
+
+def carry_block():
+    a = 3277
+    x_i = np.zeros(dm.BLOCK, dtype=np.int64)
+    x_i[3:10] = (-3 * a, 2 * a, 2 * a, 2 * a, -a, -a, -a)
+    zero = np.zeros(dm.BLOCK, dtype=np.int64)
+    return (x_i, zero), (zero, zero)
 
 
 def limits():

@@ -680,3 +680,62 @@ def test_limits_case_uses_every_booth_row():
                     bad = np.clip((lost + (1 << 14)) >> 15, -32768, 32767)
                     changed[t, row] += int((good[used] != bad[used]).sum())
     assert changed.min() >= 10, changed
+
+
+def test_alpha_ovf_sticky_block():
+    """Phase 3 of alpha_ovf: t_0 lies just above a tie, and only the bit of
+    its Q product below the round bit makes it round up."""
+    import make_cases as mc
+    (x_i, x_q), _ = mc.sticky_block()
+    phi_i, phi_q = dm.basis(x_i, x_q, mc.STICKY_REGISTERS["taps"])
+    u_re, u_im = dm.regressor(phi_i, phi_q, dm.FIRST_SAMPLE)
+    assert list(np.nonzero(u_re)[0]) == [0, 4] and list(np.nonzero(u_im)[0]) == [0]
+    assert (u_re[0], u_im[0], u_re[4]) == (725 / 2 ** 15, 3 / 2 ** 15, 16 / 2 ** 15)
+
+    product_i = f24.fmul(f24.encode(u_re[0])[0], f24.encode(u_re[0])[0])[0]
+    product_q = f24.fmul(f24.encode(u_im[0])[0], f24.encode(u_im[0])[0])[0]
+    assert f24.fields(product_i)[1] - f24.fields(product_q)[1] == 16
+    assert f24.decode(product_q) == 9 * 2.0 ** -30
+    above_tie = f24.fadd(product_i, product_q)[0]
+    at_tie = f24.fadd(product_i, f24.encode(8 * 2.0 ** -30)[0])[0]
+    assert above_tie == product_i + 1 and at_tie == product_i
+
+    coef = np.array(read_hex("alpha_ovf", "coef.hex")).reshape(-1, 32)
+    meta = read_hex("alpha_ovf", "meta.hex")
+    coef_i = signed(int(coef[meta[8] + 1, 0]) & 0x3FFFF, 18)
+    assert 2 ** 16 <= coef_i < 2 ** 17
+
+
+def test_alpha_ovf_carry_block():
+    """Phase 4 of alpha_ovf: lambda_inv P_ii - h |pi_i|^2 carries past the
+    largest finite value for order 3 (lane 1), and every other order stays
+    below half a unit in the last place."""
+    import make_cases as mc
+    from fractions import Fraction
+    (x_i, x_q), _ = mc.carry_block()
+    regs = mc.CARRY_REGISTERS
+    phi_i, phi_q = dm.basis(x_i, x_q, regs["taps"])
+    assert not phi_q.any()
+    assert (phi_i[:, 15:19] == np.array([0, 0, -198, -119, -50, -18, -7, -2])[:, None]).all()
+
+    u_re, _ = dm.regressor(phi_i, phi_q, dm.FIRST_SAMPLE)
+    delta_inv = regs["delta_inv"]
+    pi = [f24.fmul(delta_inv, f24.encode(value)[0])[0] for value in u_re]
+    t = [f24.fmul(f24.encode(value)[0], p)[0] for value, p in zip(u_re, pi)]
+    r = 0
+    for i in range(24):
+        r = f24.fadd(r, t[i])[0]
+    s = f24.fadd(f24.fadd(f24.fadd(t[24], t[25])[0], f24.fadd(t[26], t[27])[0])[0],
+                 f24.fadd(f24.fadd(t[28], t[29])[0], f24.fadd(t[30], t[31])[0])[0])[0]
+    alpha = f24.fadd(f24.fadd(r, regs["lambda_"])[0], s)[0]
+    h = f24.fmul(f24.frecip(alpha)[0], regs["lambda_inv"])[0]
+
+    largest = f24.decode_exact(f24.MAX_FINITE)
+    unit = Fraction(2) ** 112
+    assert f24.decode_exact(f24.fmul(regs["lambda_inv"], delta_inv)[0]) == -largest
+    for i in range(dm.SIZE):
+        share = f24.decode_exact(f24.fmul(h, f24.fmul(pi[i], pi[i])[0])[0]) / unit
+        if i // dm.TAPS + 1 == 3:
+            assert 1 <= share < 2
+        else:
+            assert share < Fraction(1, 2)
