@@ -1478,7 +1478,9 @@ module tb_boninite_dpd;
       longint run_edge;
       longint stop_edge;
       int     pubs;
+      int     errors;
       pubs = pub_count;
+      errors = error_count;
       ring_lock();
       ring_send_unlocked({40'd0, CMD_RUN, REG_CONTROL, 8'h00}, 3, run_edge);
       while (ring_edge < run_edge + offset - 1)
@@ -1494,6 +1496,11 @@ module tb_boninite_dpd;
       early = (pub_count == pubs) ? 1 : 0;
       $display("NOTE %s [%s] STOP %0d ring cycles after RUN: %s", now_text(), test_name, offset,
                early != 0 ? "before the update, bank kept" : "after the update started, published");
+
+      // A sequencer left with STOP pending refuses every later command, so
+      // the run ends here rather than in the timeouts.
+      if (error_count != errors)
+        finish_run();
     endtask
 
     // Bisection of the STOP offset between one that must act before the
