@@ -81,7 +81,9 @@ core_reset     After three CONTROL writes (odd apply count), core_rst_n is pulse
                blocks is compared (its first publication is INIT's). A second core
                reset comes while back-to-back frames hold the reload off, INIT is
                written at once, and FLAGS must stay zero because the reload carries
-               no command.
+               no command. The first block after it has one update, and UPDATE_CYCLES
+               must then read zero, since the reset cleared it and one update gives no
+               two update starts.
 ring_reset     ring_rst_n is pulsed in mid-frame while blocks run. Publications go on
                unchanged and are all compared, registers read back their defaults,
                a frame in the first cycle after the reset is accepted, and a short
@@ -98,10 +100,15 @@ commands       RUN before INIT and INIT while running are refused with CMD_REFUS
                full (DR-09, and a second command while one is pending). Each
                CLEAR of a refused command is followed, one idle cycle later, by a
                FLAGS read that must still show CMD_REFUSED, with the CLEARs started
-               on each ring-edge phase.
+               on each ring-edge phase. Then the STOP search below runs on blocks of
+               one update.
 alpha_ovf      Phase 1: LAMBDA = -1.0 makes alpha negative, every update is skipped,
                ALPHA_SKIP is set and the sets stay at INIT's. Phase 2 (CLEAR, STOP,
-               INIT): DELTA_INV = 2^120 saturates products and sets OVERFLOW.
+               INIT): DELTA_INV = 2^120 saturates products and sets OVERFLOW. Phase 3:
+               one update whose t_0 rounds up only through its sticky bit, with w_0
+               near 3.5 so that alpha's last bit reaches the words. Phase 4: one update
+               whose pass-2 diagonal sums carry past the largest finite value in lane
+               1 alone, and FLAGS must read OVERFLOW.
 limits         Blocks 0 and 1 at ALIGN_DELAY 1023 and UPDATE_COUNT 1, block 2 at
                ALIGN_DELAY 0 and UPDATE_COUNT 255 (taken as 238), sent one at a time.
                LAMBDA is 2^-114, LAMBDA_INV 1.0, DELTA_INV 2^-110 and every tap
@@ -118,6 +125,20 @@ ring           Every register written and read back, defaults, unmapped addresse
                read zero, frames with HOP other than zero pass with HOP decremented
                and act nowhere, short and long frames are dropped, ID reads 0xD7.
 =============  ==========================================================================
+
+The specification gives no delay from RUN to the first update of a block
+that waits in its bank, so the commands run finds it at the ports. With a
+one-update block in its bank it writes RUN and, a chosen number of ring
+cycles later, STOP. A STOP that acts before the update leaves the bank full
+and publishes nothing, and a later one lets the block publish, as the
+specification, section 2.6, states. The offset is bisected between one that
+must act first, because the basis phase alone takes 4,118 cycles, and one
+that the limits of 4,200 cycles for the basis phase and 1,150 for an update
+place after the publication. It ends with a STOP one ring cycle ahead of one
+that let the update run, which lands in the last cycles before the first
+update. After every probe STATUS must read INITIALIZED alone. On the RTL the
+update starts between 976 and 977 ring cycles after RUN, and the search takes
+eight probes on seven blocks.
 
 4 Reset tests
 =============
@@ -293,38 +314,79 @@ catches the mutant only in the start phase that puts a snapshot copy two ring
 cycles after the toggle. The three phases provide one for any handshake that
 repeats every three ring cycles, as the present one does.
 
-The draws before and after these checks are compared in the table below.
-Both were run with the sign-off mutant check on the same RTL. The two
-survivors left are the two that no output can show, as argued above. The
-sign-off's own proof leaves them undecided.
-
-=========================  ==========  ==========
-Draw                       Before      After
-=========================  ==========  ==========
-All modules (bar 26)       26 of 30    29 of 30
-Control logic (bar 14)     18 of 20    19 of 20
-Twelve runs on the RTL     29.4 s      29.6 s
-=========================  ==========  ==========
-
 A second draw of the sign-off mutant check (``--seed 1``) on the same RTL
-fails the bar over all modules. It caught 24 of 30 (22 by a failing run, 2
-by the watchdog), with 3 proved equivalent and 1 set aside, and 17 of 20 in
-control logic. The survivors are listed in the table below. No run has been
-written for them yet, so the bench is weaker than the first draw shows, and
-this stays open.
+first caught 24 of 30 over all modules, under the bar, and 17 of 20 in
+control logic. Its nine survivors are listed in the table below with the run
+that now catches each, or with the reason why no run can. Each new check was
+seen to fail in the draw's own mutated build with only its mutant on, and
+every run passes with none.
 
-======  ===================================================================
-Number  Mutant
-======  ===================================================================
-0       dpd_fir16 line 36: '~first' stuck at 1 (u_basis.u_fir.filled)
-14      Lane 0 memory B enable stuck at 1 at the SRAM pin, the case of
-        lane 1 memory B argued above
-21      One coefficient-store clock gate clocked from an inverted clock
-27      dpd_fadd line 157: the far-path overflow term stuck at 0
-        (u_lane1.u_add_re.too_big)
-29      dpd_fmul line 144: bit 1 of step stuck at 0 (u_lane1.u_mul_l_im)
-31      dpd_fadd line 49: bit 4 of trailing stuck at 1 (u_gain.u_add0)
-94      prefill_end stuck at 0 in the blk_done term of STOP in the prefill
-98      update_cycles_valid's start term stuck at 1
-102     load_active stuck at 1
-======  ===================================================================
+======  =====================================  ===========================================================
+Number  Mutant                                 Caught by
+======  =====================================  ===========================================================
+0       dpd_fir16 line 36: '~first' stuck at   None. The mask then clears a single place that moves with
+        1 (u_basis.u_fir.filled)               the first sample, so samples of the previous order stay in
+                                               the taps of phi_k(0) to phi_k(14). Those values are written
+                                               but never read: the first update reads phi_k(15) to
+                                               phi_k(18), whose 16 taps all lie inside the order.
+14      Lane 0 memory B enable stuck at 1 at   None. Lane 0 runs the same module as lane 1, and the
+        the SRAM pin                           argument for lane 1's memory B enable above holds word for
+                                               word.
+21      Coefficient store, slot 1 entry 14:    None. The entry loads at the falling edge of the cycle in
+        clock gate clocked from an inverted    which coef_index is 14, when slot_word already holds word
+        clock                                  14, so it takes the same value half a cycle early. The
+                                               slots are read only as w_cap by the a priori error in pass
+                                               2, and no update runs during a publication.
+27      dpd_fadd line 157: far-path overflow   alpha_ovf, phase 4. Order 3's diagonal sums in lane 1 carry
+        test stuck at 0 (u_lane1.u_add_re)     out with no rounding carry, leave exponent 255 unflagged,
+                                               and FLAGS reads 0 instead of OVERFLOW at the end.
+29      dpd_fmul line 144: bit 1 of step       None, and the mutant is equivalent. step is 2 only when a
+        stuck at 0 (u_lane1.u_mul_l_im)        significand product of at least 2 rounds up to 4, which
+                                               needs at least 4 - 2^-15. The largest product,
+                                               (2 - 2^-15)^2, is 4 - 2^-13 + 2^-30.
+31      dpd_fadd line 49: bit 4 of trailing    alpha_ovf, phase 3. The bit drops the sticky bit of a
+        stuck at 1 (u_gain.u_add0)             smaller operand whose significand ends in six or more
+                                               zeros. t_0 then rounds to even instead of up, and words 0
+                                               and 4 of publication 7 differ.
+94      prefill_end stuck at 0 in the          commands. The engine leaves its prefill on a STOP without
+        blk_done term of STOP in the prefill   ending the block, and STATUS reads 0x0F (RUNNING,
+                                               CMD_PENDING, BLOCK_ACTIVE) after the STOP 975 ring cycles
+                                               after RUN.
+98      update_cycles_valid's start term       core_reset. UPDATE_CYCLES reads 1067, the count left from
+        stuck at 1                             before the core reset, instead of zero.
+102     load_active stuck at 1                 None. The engine then reads the basis banks in every cycle
+                                               that the basis generator leaves free, and the registers
+                                               that hold the next sample's basis words reload the words
+                                               of the sample last loaded, which stay the same until the
+                                               next load. During a basis phase the reads are held off,
+                                               and whatever those registers take then is replaced in the
+                                               prefill before the first regressor shift.
+======  =====================================  ===========================================================
+
+The arguments for 0, 14, 21, 29 and 102 are reasoning only. The sign-off's
+own proof leaves all five undecided, and they survive the draw.
+
+The draws are compared in the table below, all run with the sign-off mutant
+check on the same RTL. The columns give the figures before any of the checks
+above, after those of the first table, and after those of the second. The
+second draw was not run before the first table's checks.
+
+=========================================  ==========  ==============  ===============
+Draw                                       Before      After first     After second
+=========================================  ==========  ==============  ===============
+Default seed, all modules (bar 26)         26 of 30    29 of 30        29 of 30
+Default seed, control logic (bar 14)       18 of 20    19 of 20        19 of 20
+``--seed 1``, all modules (bar 26)         not run     24 of 30        26 of 30
+``--seed 1``, control logic (bar 14)       not run     17 of 20        19 of 20
+Twelve runs on the RTL                     29.4 s      29.6 s          30.9 s
+=========================================  ==========  ==============  ===============
+
+After the second table's checks the default draw caught 29 of 30 (27 by a
+failing run, 2 by a run that hung), with 1 proved equivalent, and 19 of 20 in
+control logic. Its two survivors are the two of the first table that no
+output can show, and the sign-off's own proof leaves them undecided. The
+second draw caught 26 of 30 (24 by a failing run, 2 by
+a run that hung), with 3 proved equivalent and 1 set aside, and 19 of 20 in
+control logic. Its survivors are the five without a run in the second table.
+The run time is the sum of the twelve runs' wall times in the sign-off bench
+check, and it moves by a few seconds with the load of the machine.
