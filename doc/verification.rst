@@ -136,9 +136,11 @@ must act first, because the basis phase alone takes 4,118 cycles, and one
 that the limits of 4,200 cycles for the basis phase and 1,150 for an update
 place after the publication. It ends with a STOP one ring cycle ahead of one
 that let the update run, which lands in the last cycles before the first
-update. After every probe STATUS must read INITIALIZED alone. On the RTL the
-update starts between 976 and 977 ring cycles after RUN, and the search takes
-eight probes on seven blocks.
+update. After every probe STATUS must read INITIALIZED alone. The two bounds
+lie 310 ring cycles apart, so the search takes at most nine probes, and the
+case holds nine blocks of one update for them. On the RTL the update starts
+between 976 and 977 ring cycles after RUN, and the search takes eight probes
+on seven blocks.
 
 4 Reset tests
 =============

@@ -287,7 +287,7 @@ def commands():
     regs = base_registers(update_count=6)
     case = Case("commands", "RUN refused, INIT, RUN, INIT refused; block 0 with STOP in update 2; "
                 "block 1 sent while stopped, then RUN; block 2 with STOP in update 3 and INIT within "
-                "that update (refused); block 3 sent while stopped, then RUN; blocks 4 to 11 of one "
+                "that update (refused); block 3 sent while stopped, then RUN; blocks 4 to 12 of one "
                 "update, each sent while stopped, then RUN and a STOP searched towards the start of "
                 "the update, blocks left over sent while running",
                 seed=107, regs=regs, event_block=0)
@@ -296,7 +296,7 @@ def commands():
     assert len(case.block(2, stop_after=3)) == 3
     assert len(case.block(3)) == 6
     single = regs.with_values(update_count=1)
-    for block in range(4, 12):
+    for block in range(4, 13):
         assert len(case.block(block, registers=single, write=block == 4)) == 1
     case.flags_phase1 = case.flags_end = case.model.flags | dm.FLAG_CMD_REFUSED
     return case
