@@ -380,7 +380,7 @@ Default seed, all modules (bar 26)         26 of 30    29 of 30        29 of 30
 Default seed, control logic (bar 14)       18 of 20    19 of 20        19 of 20
 ``--seed 1``, all modules (bar 26)         not run     24 of 30        26 of 30
 ``--seed 1``, control logic (bar 14)       not run     17 of 20        19 of 20
-Twelve runs on the RTL                     29.4 s      29.6 s          30.9 s
+Twelve runs on the RTL                     29.4 s      29.6 s          30.4 s
 =========================================  ==========  ==============  ===============
 
 After the second table's checks the default draw caught 29 of 30 (27 by a
