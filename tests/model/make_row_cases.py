@@ -4,6 +4,7 @@
 # ===========================================================================
 
 import argparse
+import math
 import pathlib
 import sys
 
@@ -89,15 +90,81 @@ def edge_block(case, count, rms=0.15):
     case.given_block(0, (x_i, x_q), (y_i, y_q))
 
 
+# Magnitudes from 0.5 to 1 with a power product p_j = q15mul(p_(j-1), m),
+# j = 2 to 7, that lies less than 2^-9 of a unit above its rounding step
+MARGIN = 64
+
+
+def product_near_step(m):
+    power = m
+    for _ in range(2, 8):
+        total = power * m + 2 ** 14
+        if total % 2 ** 15 < MARGIN:
+            return True
+        power = total >> 15
+    return False
+
+
+NEAR_STEP_MAGNITUDES = [m for m in range(2 ** 14, 2 ** 15) if product_near_step(m)]
+
+
+def near_step_sample(magnitudes, theta):
+    """A sample at phase theta whose rounded magnitude is one of magnitudes
+    and whose power lies less than MARGIN below the root's rounding step."""
+    for m in magnitudes:
+        step = m * m + m
+        centre = int(round(m * math.cos(theta)))
+        best = None
+        for i in range(centre - 600, centre + 601):
+            if i * i > step - 1:
+                continue
+            q = math.isqrt(step - 1 - i * i)
+            if i * i + q * q < step - MARGIN:
+                continue
+            q = q if math.sin(theta) >= 0 else -q
+            if not (-32768 <= i <= 32767 and -32768 <= q <= 32767):
+                continue
+            distance = abs(math.remainder(math.atan2(q, i) - theta, 2 * math.pi))
+            if best is None or distance < best[0]:
+                best = (distance, i, q)
+        if best is not None:
+            return m, best[1], best[2]
+    raise ValueError("no sample near both steps")
+
+
+def near_step_block(case, send_after, count):
+    """A full-scale block whose samples up to the last updated one sit near
+    the rounding steps of the magnitude and of the power products.
+
+    Each such sample keeps the phase of a band-limited reference and takes a
+    magnitude of NEAR_STEP_MAGNITUDES, none twice, with I^2 + Q^2 less than
+    MARGIN below f^2 + f, where the rounded root moves from f to f + 1. Order
+    8 is then as large as order 1, so the last row group carries as much of
+    alpha as the first."""
+    x_i, x_q = pl.reference(case.rng, rms=0.5, peak=0.99)
+    unused = list(NEAR_STEP_MAGNITUDES)
+    for n in range(dm.FIRST_SAMPLE + count):
+        case.rng.shuffle(unused)
+        m, x_i[n], x_q[n] = near_step_sample(unused, math.atan2(x_q[n], x_i[n]))
+        unused.remove(m)
+        assert dm.magnitude(x_i[n: n + 1], x_q[n: n + 1])[0] == m
+    words = case.model.wcap_words(send_after)
+    y_i, y_q = case.plant.respond(x_i, x_q, case.regs.taps, words, case.rng)
+    case.given_block(send_after, (x_i, x_q), (y_i, y_q))
+
+
 def dense0():
     regs = mc.base_registers(chain=0, update_count=10, delta_inv=f24.encode(255.0)[0], taps=TAPS_UNIT_EDGE)
-    case = mc.Case("row_dense0", "u_west, CHAIN 0: 5 blocks of 10 updates, pipelined, DELTA_INV 255 "
+    case = mc.Case("row_dense0", "u_west, CHAIN 0: 7 blocks of 10 updates, pipelined, DELTA_INV 255 "
                    "(significand 1.1111111b), TAP0 = 1; block 0 has every updated order-1 I sum one unit "
-                   "below a rounding step; closed loop through a weak amplifier",
+                   "below a rounding step; blocks 5 and 6 are full scale with samples near the rounding "
+                   "steps of the magnitude and the power products; closed loop through a weak amplifier",
                    seed=211, regs=regs, plant=WEAK_AMPLIFIER)
     edge_block(case, 10)
     for send_after in (0, 1, 2, 3):
         case.block(send_after, rms=0.3)
+    for send_after in (4, 5):
+        near_step_block(case, send_after, 10)
     return case
 
 
@@ -105,12 +172,92 @@ def dense1():
     lam, lam_inv = mc.lam_bits(0.97)
     regs = mc.base_registers(chain=1, align_delay=64, update_count=12, lambda_=lam, lambda_inv=lam_inv,
                              delta_inv=f24.encode(100.0)[0], taps=mc.TAPS_NARROW)
-    case = mc.Case("row_dense1", "u_east, CHAIN 1: 5 blocks of 12 updates at lambda 0.97, ALIGN_DELAY 64, "
-                   "DELTA_INV 100, narrow taps, pipelined, closed loop through a hot amplifier",
+    case = mc.Case("row_dense1", "u_east, CHAIN 1: 7 blocks of 12 updates at lambda 0.97, ALIGN_DELAY 64, "
+                   "DELTA_INV 100, narrow taps, pipelined; blocks 5 and 6 are full scale with samples near "
+                   "the rounding steps of the magnitude and the power products; closed loop through a hot "
+                   "amplifier",
                    seed=212, regs=regs, plant=HOT_AMPLIFIER)
     for send_after in (0, 0, 1, 2, 3):
         case.block(send_after, rms=0.3)
+    for send_after in (4, 5):
+        near_step_block(case, send_after, 12)
     return case
+
+
+# ---------------------------------------------------------------------------
+# Chains of the limits run
+# ---------------------------------------------------------------------------
+
+def q315_edge_block(case, regressor, error):
+    """One update from INIT that leaves words exactly half a Q3.15 unit from a
+    step and words beyond the Q3.15 range.
+
+    regressor gives u_0 to u_3 (order 1, taps 0 to 3) as integer pairs, and
+    every other order is zero because the samples stay below 64. DELTA_INV is
+    2^14 times LAMBDA and every t_i flushes to zero, so alpha = LAMBDA and
+    w_i = 2^14 u_i conj(e) exactly. With u_i = (a + jb) / 2^15 and
+    e = (p + jq) / 2^15, coef_i is (ap + bq) / 2 units and coef_q is
+    (aq - bp) / 2 units."""
+    taps = dm.filter_taps(case.regs.taps)
+    assert list(taps[:7]) == [0] * 7 and taps[7] == 2 ** 14
+    x = [np.zeros(dm.BLOCK, dtype=np.int64), np.zeros(dm.BLOCK, dtype=np.int64)]
+    for part in range(2):
+        # phi(n) = floor((x(n - 7) + x(n - 8) + 1) / 2) with TAP7 alone
+        for m in range(dm.TAPS):
+            n = dm.FIRST_SAMPLE - (dm.TAPS - 1) + m
+            x[part][n - 7] = 2 * regressor[dm.TAPS - 1 - m][part] - x[part][n - 8]
+    phi_i, phi_q = dm.basis(x[0], x[1], case.regs.taps)
+    n = dm.FIRST_SAMPLE
+    assert [(phi_i[0][n - m], phi_q[0][n - m]) for m in range(dm.TAPS)] == list(regressor)
+    assert not phi_i[1:].any() and not phi_q[1:].any()
+
+    y = [np.zeros(dm.BLOCK, dtype=np.int64), np.zeros(dm.BLOCK, dtype=np.int64)]
+    y[0][n] = phi_i[0][n] - error[0]
+    y[1][n] = phi_q[0][n] - error[1]
+    case.given_block(0, tuple(x), tuple(y))
+    assert not case.model.records[-1].skipped
+
+
+def q315_words(regressor, error):
+    """The words of publication 1 by the formula of q315_edge_block."""
+    p, q = error
+    words = []
+    for index in range(dm.SIZE):
+        a, b = regressor[index] if index < dm.TAPS else (0, 0)
+        re = 2 * (a * p + b * q) + (2 ** 17 if index == 0 else 0)
+        im = 2 * (a * q - b * p)
+        words.append([min(max((v + 2) // 4, -2 ** 17), 2 ** 17 - 1) for v in (re, im)])
+    return words
+
+
+# u_west: e = 1 + 3j units, u_east: e = 5 + 2^15 j units. Each instance has
+# one word of each sign saturated and one exact tie of each sign, in coef_i
+# and in coef_q.
+LIMITS_REGRESSOR = [((17, 0), (0, -21), (-19, 0), (0, 19)),
+                    ((23, 0), (0, -17), (-25, 0), (0, 19))]
+LIMITS_ERROR = [(2 ** 15, 3), (5, 2 ** 15)]
+
+
+def limits(chain):
+    lam = f24.encode(2.0 ** (-124 - chain))[0]
+    delta_inv = f24.encode(2.0 ** (-110 - chain))[0]
+    regs = mc.base_registers(chain=chain, update_count=1, lambda_=lam, lambda_inv=f24.ONE,
+                             delta_inv=delta_inv, taps=(0,) * 7 + (0x4000,))
+    case = mc.Case(f"row_limits{chain}", f"{('u_west', 'u_east')[chain]}, CHAIN {chain}: one block of one "
+                   f"update from INIT, LAMBDA 2^{-124 - chain}, LAMBDA_INV 1, DELTA_INV 2^{-110 - chain}, "
+                   "TAP7 alone; publication 1 holds exact ties and saturated words of both signs in "
+                   "coef_i and coef_q", seed=231 + chain, regs=regs)
+    q315_edge_block(case, LIMITS_REGRESSOR[chain], LIMITS_ERROR[chain])
+    assert (case.publications[1] == np.array(q315_words(LIMITS_REGRESSOR[chain], LIMITS_ERROR[chain]))).all()
+    return case
+
+
+def limits0():
+    return limits(0)
+
+
+def limits1():
+    return limits(1)
 
 
 # ---------------------------------------------------------------------------
@@ -118,6 +265,7 @@ def dense1():
 # ---------------------------------------------------------------------------
 
 STOP_BLOCKS = 12
+PREFILL_STOP_BLOCKS = 4
 
 
 def stop0():
@@ -131,7 +279,18 @@ def stop0():
     return case
 
 
-CHAINS = [chain0, chain1, dense0, dense1, stop0]
+def stop1():
+    regs = mc.base_registers(chain=1, update_count=1)
+    case = mc.Case("row_stop1", f"u_east, CHAIN 1: {PREFILL_STOP_BLOCKS} blocks of 1 update, sequential; "
+                   "each block is stopped after its basis phase, before its update starts, and run "
+                   "again, which leaves its publication as it is",
+                   seed=222, regs=regs)
+    for send_after in range(PREFILL_STOP_BLOCKS):
+        case.block(send_after)
+    return case
+
+
+CHAINS = [chain0, chain1, dense0, dense1, stop0, stop1, limits0, limits1]
 
 
 # ---------------------------------------------------------------------------
