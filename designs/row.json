@@ -42,7 +42,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=ring", "+test=ring_reset", "+test=dense +test_mode=1", "+test=stop", "+test=core_reset"]
+    "plusargs": ["+test=workload", "+test=ring", "+test=ring_reset", "+test=dense +test_mode=1", "+test=stop", "+test=core_reset", "+test=limits"]
   },
   "spec": "doc/specification.rst",
   "model": "tests/model/dpd_model.py",

@@ -24,18 +24,25 @@ module tb_boninite_row;
   localparam logic [7:0] REG_UPDATE_CYCLES   = 8'h45;
   localparam logic [7:0] REG_ID              = 8'h7F;
 
-  localparam logic [7:0] CMD_INIT = 8'h01;
-  localparam logic [7:0] CMD_RUN  = 8'h02;
-  localparam logic [7:0] CMD_STOP = 8'h04;
+  localparam logic [7:0] CMD_INIT  = 8'h01;
+  localparam logic [7:0] CMD_RUN   = 8'h02;
+  localparam logic [7:0] CMD_STOP  = 8'h04;
+  localparam logic [7:0] CMD_CLEAR = 8'h08;
 
   localparam logic [7:0] STATUS_INITIALIZED = 8'h01;
   localparam logic [7:0] STATUS_RUNNING     = 8'h02;
   localparam logic [7:0] STATUS_CMD_PENDING = 8'h04;
 
+  localparam logic [7:0] FLAG_CMD_REFUSED = 8'h04;
+
   // Limits of the specification
-  localparam int TURNAROUND_LIMIT    = 32;
   localparam int UPDATE_CYCLES_LIMIT = 1150;
   localparam int BASIS_CYCLES_LIMIT  = 4200;
+
+  // Schedule of the specification: a turnaround of 27 cycles, and pass 1,
+  // the turnaround, pass 2 and the coefficient step between update starts
+  localparam int TURNAROUND_CYCLES = 27;
+  localparam int UPDATE_CYCLES     = 512 + TURNAROUND_CYCLES + 512 + 16;
 
   // Two registers per instance on both streams
   localparam int OBS_LATENCY  = 4;
@@ -43,8 +50,14 @@ module tb_boninite_row;
 
   // Ring cycles from the aligned edge to the STOP frame of the stop run. In
   // the RTL simulation STOP then lands from 6 core cycles after to 5 before
-  // the cycle in which the basis phase ends, over blocks 0 to 11.
+  // the cycle in which the basis phase ends, over blocks 0 to 11 of u_west.
   localparam int STOP_RING_DELAY = 1034;
+
+  // u_east gets its STOP later, inside the 32 cycles between the end of its
+  // basis phase and the start of its update, at core offsets PREFILL_STEP
+  // apart over its blocks.
+  localparam int PREFILL_RING_DELAY = STOP_RING_DELAY + 2;
+  localparam int PREFILL_STEP       = 4;
 
   // Case file capacity, per chain
   localparam int MAX_BLOCKS = 24;
@@ -884,14 +897,6 @@ module tb_boninite_row;
       end
   endtask
 
-  // A chain that the run leaves uninitialized must never publish.
-  function automatic void leave_chain_unused(input int chain);
-    block_total[chain] = 0;
-    pub_total[chain] = 0;
-    for (int k = 0; k < META_LINES; k++)
-      meta_memory[chain*META_LINES + k] = 32'd0;
-  endfunction
-
   function automatic int block_send_after(input int chain, input int block);
     return int'(blocks_memory[chain*MAX_BLOCKS + block][39:32]);
   endfunction
@@ -977,6 +982,22 @@ module tb_boninite_row;
                   STATUS_INITIALIZED, "STATUS after INIT");
   endtask
 
+  // INIT followed at once by RUN, which arrives while INIT is pending and is
+  // refused. The instance ends INIT stopped with CMD_REFUSED, which CLEAR
+  // then removes.
+  task automatic initialize_refusing_run(input int chain);
+    pub_forbidden[chain] = 1'b0;
+    ring_write(4'(chain), REG_CONTROL, CMD_INIT);
+    ring_write(4'(chain), REG_CONTROL, CMD_RUN);
+    wait_publications(chain, pub_count[chain] + 1, 20000, "INIT");
+    ring_cycles(4);
+    wait_register(chain, REG_STATUS, 8'hFF, STATUS_INITIALIZED, "STATUS after INIT and a RUN while INIT was pending");
+    check_register(chain, REG_FLAGS, FLAG_CMD_REFUSED, "FLAGS after a RUN while INIT was pending");
+    ring_write(4'(chain), REG_CONTROL, CMD_CLEAR);
+    wait_apply();
+    wait_register(chain, REG_FLAGS, 8'hFF, 8'h00, "FLAGS after CLEAR");
+  endtask
+
   // Sends one block of a chain once the shared stream is free and the
   // chain's capture unit has had time to arm.
   task automatic send_block(input int chain, input int block);
@@ -1026,7 +1047,7 @@ module tb_boninite_row;
 
   // Both resets, ID through both nodes, each chain's registers through its
   // own HOP, INIT and RUN of both.
-  task automatic start_chains();
+  task automatic start_chains(input bit refuse_run = 1'b0);
     logic [7:0] data;
     reset_both();
     check_register(0, REG_ID, 8'hD7, "ID");
@@ -1035,8 +1056,11 @@ module tb_boninite_row;
     apply_register_list(0);
     apply_register_list(1);
     check_both_maps("case registers");
-    initialize(0);
-    initialize(1);
+    for (int chain = 0; chain < 2; chain++)
+      if (refuse_run)
+        initialize_refusing_run(chain);
+      else
+        initialize(chain);
     ring_write(4'd0, REG_CONTROL, CMD_RUN);
     ring_write(4'd1, REG_CONTROL, CMD_RUN);
     wait_apply();
@@ -1069,8 +1093,7 @@ module tb_boninite_row;
     if (pub_total[chain] < 2)
       return;
     ring_read(4'(chain), REG_TURNAROUND_MAX, data);
-    expect_true($sformatf("instance %0d TURNAROUND_MAX %0d outside 1 to %0d", chain, data, TURNAROUND_LIMIT),
-                data >= 1 && data <= TURNAROUND_LIMIT);
+    expect_equal($sformatf("instance %0d TURNAROUND_MAX", chain), data, TURNAROUND_CYCLES);
     ring_read(4'(chain), REG_UPDATE_CYCLES, low);
     ring_read(4'(chain), REG_UPDATE_CYCLES + 8'd1, high);
     $display("NOTE [%s] instance %0d TURNAROUND_MAX %0d UPDATE_CYCLES %0d", test_name, chain, data, {high, low});
@@ -1078,8 +1101,7 @@ module tb_boninite_row;
     // UPDATE_CYCLES spans two updates of one block, so it is not checked
     // where every block has a single update.
     if (largest_count(chain) > 1)
-      expect_true($sformatf("instance %0d UPDATE_CYCLES %0d outside 1 to %0d", chain, {high, low}, UPDATE_CYCLES_LIMIT),
-                  {high, low} >= 16'd1 && {high, low} <= 16'(UPDATE_CYCLES_LIMIT));
+      expect_equal($sformatf("instance %0d UPDATE_CYCLES", chain), {high, low}, UPDATE_CYCLES);
   endtask
 
   task automatic final_checks();
@@ -1096,6 +1118,20 @@ module tb_boninite_row;
   // Both chains adapt at once through the shared observation stream.
   task automatic run_workload();
     start_chains();
+    fork
+      run_chain_blocks(0);
+      run_chain_blocks(1);
+    join
+    wait_publications(0, pub_total[0], chain_timeout(0), "last block");
+    wait_publications(1, pub_total[1], chain_timeout(1), "last block");
+    final_checks();
+  endtask
+
+  // One block of one update on each chain from INIT, whose publication
+  // holds exact Q3.15 ties and saturated words. Each INIT is followed at
+  // once by a RUN that must be refused.
+  task automatic run_limits();
+    start_chains(1'b1);
     fork
       run_chain_blocks(0);
       run_chain_blocks(1);
@@ -1354,26 +1390,18 @@ module tb_boninite_row;
     final_checks();
   endtask
 
-  // STOP near the end of the basis phase of each block of u_west, then RUN.
-  // With one update per block the published set is the same whether STOP
-  // aborts the basis phase (the block runs again after RUN) or ends the
-  // block after its update, so only the order of events depends on where
-  // STOP lands. The window of block b starts b core cycles after a ring edge
-  // of fixed phase, and STOP follows at a fixed ring edge, so the blocks
-  // sweep STOP over consecutive core cycles across the end of the basis
-  // phase. u_east stays uninitialized and must not publish.
-  task automatic run_stop();
+  // STOP at a fixed ring edge after each block's window, then RUN. With one
+  // update per block the published set is the same whether STOP aborts the
+  // basis phase (the block runs again after RUN), lands before the update
+  // (the bank stays full and the block runs again) or ends the block after
+  // its update, so only the order of events depends on where STOP lands.
+  // The window of block b starts b times step core cycles after a ring edge
+  // of fixed phase, so the blocks sweep STOP over the core cycles around
+  // the point that the ring delay selects.
+  task automatic stop_blocks(input int chain, input int ring_delay, input int step);
     longint aligned;
-    reset_both();
-    check_register(1, REG_ID, 8'hD7, "ID");
-    apply_register_list(0);
-    initialize(0);
-    ring_write(4'd0, REG_CONTROL, CMD_RUN);
-    wait_apply();
-    wait_register(0, REG_STATUS, 8'hFF, STATUS_INITIALIZED | STATUS_RUNNING, "STATUS after RUN");
-
-    for (int block = 0; block < block_total[0]; block++) begin
-      wait_publications(0, block + 1, chain_timeout(0), $sformatf("before block %0d", block));
+    for (int block = 0; block < block_total[chain]; block++) begin
+      wait_publications(chain, block + 1, chain_timeout(chain), $sformatf("before block %0d", block));
       core_cycles(32);
       ring_lock();
       do
@@ -1381,22 +1409,45 @@ module tb_boninite_row;
       while (ring_edge % 4 != 0);
       aligned = ring_edge;
       ring_unlock();
-      core_cycles(block);
-      send_block(0, block);
-      $display("NOTE [%s] chain 0 block %0d window from core edge %0d to %0d", test_name, block,
-               window_first_edge[block], window_last_edge[block]);
-      while (ring_edge < aligned + STOP_RING_DELAY)
+      core_cycles(block * step);
+      send_block(chain, block);
+      $display("NOTE [%s] chain %0d block %0d window from core edge %0d to %0d", test_name, chain, block,
+               window_first_edge[chain*MAX_BLOCKS + block], window_last_edge[chain*MAX_BLOCKS + block]);
+      while (ring_edge < aligned + ring_delay)
         @(posedge ring_clk);
-      ring_write(4'd0, REG_CONTROL, CMD_STOP);
+      ring_write(4'(chain), REG_CONTROL, CMD_STOP);
       wait_apply();
-      wait_stopped(0);
-      ring_write(4'd0, REG_CONTROL, CMD_RUN);
+      wait_stopped(chain);
+      ring_write(4'(chain), REG_CONTROL, CMD_RUN);
       wait_apply();
     end
-    wait_publications(0, pub_total[0], chain_timeout(0), "last block");
+    wait_publications(chain, pub_total[chain], chain_timeout(chain), "last block");
+  endtask
+
+  // u_west: STOP swept across the end of the basis phase, one core cycle a
+  // block, while u_east stays uninitialized and must not publish. Then
+  // u_east: STOP between the end of its basis phase and its update.
+  task automatic run_stop();
+    reset_both();
+    check_register(1, REG_ID, 8'hD7, "ID");
+    apply_register_list(0);
+    apply_register_list(1);
+    initialize(0);
+    ring_write(4'd0, REG_CONTROL, CMD_RUN);
+    wait_apply();
+    wait_register(0, REG_STATUS, 8'hFF, STATUS_INITIALIZED | STATUS_RUNNING, "STATUS after RUN");
+    stop_blocks(0, STOP_RING_DELAY, 1);
+    check_register(1, REG_STATUS, 8'h00, "STATUS of u_east after the blocks of u_west");
+    expect_equal("chain 1 publications before its INIT", pub_count[1], 0);
+
+    initialize(1);
+    ring_write(4'd1, REG_CONTROL, CMD_RUN);
+    wait_apply();
+    wait_register(1, REG_STATUS, 8'hFF, STATUS_INITIALIZED | STATUS_RUNNING, "STATUS after RUN");
+    stop_blocks(1, PREFILL_RING_DELAY, PREFILL_STEP);
     ring_cycles(8);
     final_chain_checks(0, STATUS_INITIALIZED | STATUS_RUNNING);
-    final_chain_checks(1, 8'h00);
+    final_chain_checks(1, STATUS_INITIALIZED | STATUS_RUNNING);
     expect_equal("publication words that differ from the model", pub_mismatches, 0);
   endtask
 
@@ -1414,10 +1465,10 @@ module tb_boninite_row;
       test_mode = 1'b1;
     if (test_name == "ring")
       watchdog_ns = 150000.0;
-    if (test_name == "dense" || test_name == "stop") begin
+    if (test_name == "dense" || test_name == "stop" || test_name == "limits")
       case_set = test_name;
+    if (test_name == "dense" || test_name == "stop")
       watchdog_ns = 400000.0;
-    end
     fork
       core_clock_loop();
       ring_clock_loop();
@@ -1428,14 +1479,12 @@ module tb_boninite_row;
     for (int k = 0; k < 512; k++)
       core_registers[k] = ring_registers[k];
     load_chain(0);
-    if (case_set == "stop")
-      leave_chain_unused(1);
-    else
-      load_chain(1);
+    load_chain(1);
     case (test_name)
       "workload":   run_workload();
       "dense":      run_workload();
       "stop":       run_stop();
+      "limits":     run_limits();
       "ring":       run_ring();
       "ring_reset": run_ring_reset();
       "core_reset": run_core_reset();
