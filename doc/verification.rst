@@ -132,7 +132,7 @@ the netlist.
 
 The row bench (tb/tb_boninite_row.sv) runs both instances abutted, with
 CHAIN 0 in u_west and CHAIN 1 in u_east, each on its own closed loop from the
-case files row_chain0 and row_chain1. It has six runs, listed below.
+case files row_chain0 and row_chain1. It has seven runs, listed below.
 
 ==========  ============================================================================
 Run         Purpose and expected outcome
@@ -144,14 +144,19 @@ ring        HOP 0 reaches u_west and HOP 1 u_east, HOP 2 to 15 pass both, frames
             other lengths act nowhere, every register of both instances is read back.
 ring_reset  Three ring resets in mid-frame while both chains adapt: frames are lost,
             no register of either instance changes, and the ring works afterwards.
-dense       In test mode, five blocks on each chain (row_dense0, row_dense1) with large
+dense       In test mode, seven blocks on each chain (row_dense0, row_dense1) with large
             first steps through amplifiers far from unity, so that errors in the float
             datapath reach the published Q3.15 words. One block of u_west holds every
-            updated order-1 filter sum one unit below a rounding step.
+            updated order-1 filter sum one unit below a rounding step. Blocks 5 and 6 of
+            each chain are full scale, with every sample up to the last updated one near
+            the rounding steps of the magnitude and of a power product.
 stop        Twelve one-update blocks on u_west (row_stop0), each stopped near the end of
             its basis phase and run again, with STOP swept across that end, so that
-            one lands in its last cycle. The published sets are unchanged by the stop,
-            and u_east, never initialized, publishes nothing.
+            one lands in its last cycle. u_east publishes nothing before its own INIT.
+            Then four one-update blocks on u_east (row_stop1), each stopped in the 32
+            cycles between the end of its basis phase and the start of its update, so
+            that the bank stays full and the block runs again after RUN. The published
+            sets are unchanged by the stops.
 core_reset  Both cores are reset (the row shares core_rst_n) while both chains process
             block 1, and from before the reset the ring carries frames at most two idle
             cycles apart. STATUS, FLAGS and BLOCKS then read zero. INIT and RUN are
@@ -160,31 +165,85 @@ core_reset  Both cores are reset (the row shares core_rst_n) while both chains p
             quiet frame boundary can bring that count to the cores. Every set of both
             cases, INIT's included, is compared at that count, and FLAGS stays zero
             because the reload carries no command.
+limits      Each INIT is followed at once by a RUN, which arrives while INIT is pending
+            and must be refused. The instance ends INIT stopped, with CMD_REFUSED set,
+            and CLEAR removes the flag. Then one block of one update from INIT on each
+            chain (row_limits0, row_limits1) publishes in coef_i and in coef_q of each
+            instance an exact tie of each sign and a saturated word of each sign.
 ==========  ============================================================================
+
+At the end of every run but ring, TURNAROUND_MAX of each instance must read
+27, the turnaround of the specification's schedule. Where a block has more
+than one update, UPDATE_CYCLES must read 1,067, the sum of pass 1, the
+turnaround, pass 2 and the coefficient step in the specification's cycle
+budget (512 + 27 + 512 + 16).
+
+The limits block of each instance sets LAMBDA_INV to 1.0 and DELTA_INV to
+2^14 times LAMBDA, and its samples stay below 64, so only order 1 is nonzero
+and every t_i flushes to zero. alpha then equals LAMBDA, and
+w_i = 2^14 u_i conj(e) exactly. With u_i = a + jb and e = p + jq in units,
+coef_i is (ap + bq) / 2 units and coef_q is (aq - bp) / 2 units, and the
+values are chosen so that each instance gets the words below (Testbench case
+files, section 5).
+
+========================  ==============================  ==============================
+Word                      u_west                          u_east
+========================  ==============================  ==============================
+Ties (units)              coef_i -31.5, 28.5;             coef_i 32825.5, -62.5;
+                          coef_q 25.5, -28.5              coef_q 42.5, -47.5
+Beyond the range (value)  coef_i 9.5, -9.5;               coef_i -8.5, 9.5;
+                          coef_q 10.5, -9.5               coef_q 11.5, -12.5
+========================  ==============================  ==============================
+
+A tie has no bit below its half bit, so a conversion that finds a sticky bit
+there rounds a negative tie down. A value from 8 to 16 has exponent 130, and
+a saturation test that loses an exponent bit converts it as a small value.
+
+The full-scale blocks of the dense run aim at the rounding in the basis
+generator. Each sample up to the last updated one has a power I^2 + Q^2 less
+than 64 below f^2 + f, where the rounded magnitude moves from f to f + 1,
+and a magnitude m for which one power product p_j = q15mul(p_(j-1), m),
+j = 2 to 7, lies less than 64 above its rounding step. An error in the last
+steps of the root or in the low bits of the product then moves m or p_j by
+one, and every higher order of that sample with it. At full scale order 8 is
+about as large as order 1, so rows 28 to 31 carry a large share of alpha, and
+an error in their conversion to float moves g and every step of the update.
 
 The row shares one ring_rst_n, so its bench cannot release u_east alone in
 mid-frame. That case is covered for one node by the macro's ring_reset run.
 
 The specification gives no delay from the end of a capture window to the
-start of the basis phase, so the stop run's sweep was placed from the
-sequencer's internal timing. If that delay moves by more than about five
-cycles, the run still passes but no longer stops in the last cycle.
+start of the basis phase or of the update, so the STOPs of the stop run
+were placed from the sequencer's internal timing. In an RTL simulation with
+an internal probe, which the bench does not carry, the STOPs of u_east land
+21, 17, 13 and 9 cycles into the 32 cycles before the update. If that timing
+moves, the run still passes but may no longer stop in the last basis cycle
+of u_west (a shift of more than about five cycles) or before the update of
+u_east (more than about nine).
 
-On run 13's netlist the row's mutant draw left nine survivors, of which the
-dense run catches six and the stop run one. On run 17's netlist the draw
-caught 27 of 30 mutants over all modules and 19 of 20 in control logic. The
-four survivors are listed in the table below.
+5.1 Mutant survivors
+--------------------
+
+Run 17's row was drawn twice by the sign-off mutant check, with the default
+seed and with ``--seed 1``. Each survivor of those draws is listed below
+with the run that now catches it, or with the reason why no run can. Each
+catching run was seen to fail on the draw's own mutated build with the
+mutant on and to pass with none.
+
+The survivors of the default draw are listed in the table below.
 
 ======  =========================================  ==============================================
 Number  Mutant                                     Outcome
 ======  =========================================  ==============================================
 2       Reciprocal zero flag of u_east stuck at 0  None. The flag's result is never used, because
                                                    a zero alpha always skips the update.
-15      u_west.u_basis.u_mul_p.low_sum[6] stuck    Not caught, and no run was added for it. The
-        at 0                                       bit is a low partial sum of the power
-                                                   multiplier, whose error reaches the basis
-                                                   values only through rounding and then passes
-                                                   the filter.
+15      u_west.u_basis.u_mul_p.low_sum[6] stuck    dense. A power product just above its rounding
+        at 0                                       step loses 64 when that bit of its partial sum
+                                                   is set, and rounds one lower. Blocks 5 and 6 of
+                                                   u_west hold 9 and 3 such products, counted by a
+                                                   simulation of the multiplier alone.
+                                                   Publication 6 differs in all 32 words and
+                                                   publication 7 in 27.
 22      Lane 0 memory A enable of u_west stuck at  None. The stuck enable repeats A's last
         1 at the SRAM pin                          access, the same case as the macro's lane 1
                                                    memory B enable in section 6.
@@ -194,32 +253,67 @@ Number  Mutant                                     Outcome
                                                    of 1.
 ======  =========================================  ==============================================
 
-Survivor 101 was checked on a scratch copy of the RTL with the condition held
-at 0. core_reset fails on the copy with the mutant in u_east alone (every
-word of publications 1 to 3 of chain 1 differs), in u_west alone (chain 0)
-and in both, while the other five runs pass on the copy with the mutant in
-both. Every run passes on the RTL itself. In the row's next full sign-off
-run on run 17's netlist, with the six runs, core_reset caught mutant 101
-and the control draw caught 20 of 20. Mutants 2, 15 and 22 survived again.
+The survivors of the ``--seed 1`` draw are listed in the table below.
 
-A second draw of the row's mutant check (``--seed 1``) fails the bar over
-all modules. It caught 24 of 30, with 2 proved equivalent and 1 set aside,
-and 17 of 20 in control logic. No run has been written yet for its
-survivors, listed in the table below, and this stays open.
+======  ===========================================  ============================================
+Number  Mutant                                       Outcome
+======  ===========================================  ============================================
+5       u_east: prefill_end inverted in the state's  stop. A STOP that lands in the prefill
+        STOP term                                    sends the engine to idle at once, without
+                                                     the block's end, and u_east never reports
+                                                     stopped.
+8       u_west: a trailing-bit condition of the      limits. The coef_q tie of -28.5 units reads
+        coef_q conversion inverted                   -29.
+12      u_east lane 1 memory B enable stuck at 1 at  None. The case of the macro's lane 1 memory
+        the SRAM pin                                 B enable argued in section 6.
+16      u_west: bit 5 of a tail fix-to-float result  dense. A fraction bit of the order-8 real
+        stuck at 1                                   parts in alpha's last group is forced to 1.
+                                                     Publication 6 of u_west differs in all 32
+                                                     words and publication 7 in 26.
+19      u_east: bit 6 of a square-root trial value   dense. The root's last steps accept a trial
+        stuck at 0                                   64 too small, so a sample just below the
+                                                     rounding step gets the magnitude f + 1. Of
+                                                     the updated samples of blocks 5 and 6 of
+                                                     u_east, 9 and 8 do, counted by a bit-level
+                                                     model of the root. Publication 6 differs in
+                                                     all 32 words and publication 7 in 30.
+31      u_west: bit 16 of the coef_i conversion's    limits. The coef_i values 9.5 and -9.5 read 0
+        saturation test stuck at 0                   instead of the saturated words.
+96      u_east: the gain unit's last_pipe reset      None, as argued below.
+        term stuck at 0
+104     u_east: the turnaround count's start term    Every run but ring. TURNAROUND_MAX reads 1
+        stuck at 1                                   instead of 27.
+105     u_west: init_done stuck at 1                 limits. INITIALIZING ends at once, so the RUN
+                                                     is accepted, and STATUS reads INITIALIZED and
+                                                     RUNNING with FLAGS zero.
+======  ===========================================  ============================================
 
-======  ===================================================================
-Number  Mutant
-======  ===================================================================
-5       u_east: prefill_end inverted in the state's STOP term
-8       u_west: a trailing-bit condition of the coef_q conversion inverted
-12      u_east lane 1 memory B enable stuck at 1 at the SRAM pin
-16      u_west: bit 5 of a tail fix-to-float result stuck at 1
-19      u_east: bit 6 of a square-root trial value stuck at 0
-31      u_west: bit 16 of the coef_i conversion's saturation test stuck at 0
-96      u_east: the gain unit's last_pipe reset term stuck at 0
-104     u_east: the turnaround count's start term stuck at 1
-105     u_west: init_done stuck at 1
-======  ===================================================================
+Survivor 96 lets the gain unit's pipeline of events after the last entry of
+xi run on through a core reset. After the reset those events can load the
+operand registers of the xi datapath, which the next xi computation loads
+again before it uses them, and the step c, which every update writes before
+its coefficient step reads it. The sums and products that they start cannot
+overflow, so FLAGS stays clear. The summing adders' operand selects are
+cleared in the reset, so the sum that these events take as acc is zero and
+xi equals e, below 2 in magnitude. g is the last reciprocal of a normal
+positive alpha, at most 2^126. This was reasoned from the RTL and not proved
+by the sign-off's own proof, which left it undecided. As argued, no output
+can show survivors 2, 12, 22 and 96, so the row keeps four survivors that
+no run catches.
+
+Both draws were run again by the sign-off mutant check on the seven runs,
+with the same RTL and the same mutants. The figures before and after the
+new runs and checks are compared in the table below. The bench check ran the
+seven runs in 22.0 s together.
+
+====================================  ==========  ==========
+Draw                                  Before      After
+====================================  ==========  ==========
+Default seed, all modules (bar 26)    27 of 30    28 of 30
+Default seed, control logic (bar 14)  20 of 20    20 of 20
+Seed 1, all modules (bar 26)          24 of 30    29 of 30
+Seed 1, control logic (bar 14)        17 of 20    19 of 20
+====================================  ==========  ==========
 
 6 Mutants
 =========

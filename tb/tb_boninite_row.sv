@@ -55,7 +55,8 @@ module tb_boninite_row;
 
   // u_east gets its STOP later, inside the 32 cycles between the end of its
   // basis phase and the start of its update, at core offsets PREFILL_STEP
-  // apart over its blocks.
+  // apart over its blocks. In the RTL simulation STOP then lands 21, 17, 13
+  // and 9 cycles into them, over blocks 0 to 3.
   localparam int PREFILL_RING_DELAY = STOP_RING_DELAY + 2;
   localparam int PREFILL_STEP       = 4;
 

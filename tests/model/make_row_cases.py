@@ -138,9 +138,9 @@ def near_step_block(case, send_after, count):
 
     Each such sample keeps the phase of a band-limited reference and takes a
     magnitude of NEAR_STEP_MAGNITUDES, none twice, with I^2 + Q^2 less than
-    MARGIN below f^2 + f, where the rounded root moves from f to f + 1. Order
-    8 is then as large as order 1, so the last row group carries as much of
-    alpha as the first."""
+    MARGIN below f^2 + f, where the rounded root moves from f to f + 1. At
+    full scale order 8 is about as large as order 1, so rows 28 to 31 carry a
+    large share of alpha."""
     x_i, x_q = pl.reference(case.rng, rms=0.5, peak=0.99)
     unused = list(NEAR_STEP_MAGNITUDES)
     for n in range(dm.FIRST_SAMPLE + count):
@@ -230,9 +230,9 @@ def q315_words(regressor, error):
     return words
 
 
-# u_west: e = 1 + 3j units, u_east: e = 5 + 2^15 j units. Each instance has
-# one word of each sign saturated and one exact tie of each sign, in coef_i
-# and in coef_q.
+# e in units is (2^15, 3) in u_west and (5, 2^15) in u_east. Each instance
+# has one saturated word and one exact tie of each sign, in coef_i and in
+# coef_q.
 LIMITS_REGRESSOR = [((17, 0), (0, -21), (-19, 0), (0, 19)),
                     ((23, 0), (0, -17), (-25, 0), (0, 19))]
 LIMITS_ERROR = [(2 ** 15, 3), (5, 2 ** 15)]
