@@ -132,6 +132,10 @@ def near_step_sample(magnitudes, theta):
     raise ValueError("no sample near both steps")
 
 
+# Samples whose magnitude saturates at 32767, the last at the power of 2^31
+SATURATED_SAMPLES = ((-32768, 0), (32767, -32768), (-32768, 32767), (-32768, -32768))
+
+
 def near_step_block(case, send_after, count):
     """A full-scale block whose samples up to the last updated one sit near
     the rounding steps of the magnitude and of the power products.
@@ -140,10 +144,14 @@ def near_step_block(case, send_after, count):
     magnitude of NEAR_STEP_MAGNITUDES, none twice, with I^2 + Q^2 less than
     MARGIN below f^2 + f, where the rounded root moves from f to f + 1. At
     full scale order 8 is about as large as order 1, so rows 28 to 31 carry a
-    large share of alpha."""
+    large share of alpha. Every seventh sample from sample 3 on is one of
+    SATURATED_SAMPLES instead."""
     x_i, x_q = pl.reference(case.rng, rms=0.5, peak=0.99)
     unused = list(NEAR_STEP_MAGNITUDES)
     for n in range(dm.FIRST_SAMPLE + count):
+        if n % 7 == 3:
+            x_i[n], x_q[n] = SATURATED_SAMPLES[n // 7]
+            continue
         case.rng.shuffle(unused)
         m, x_i[n], x_q[n] = near_step_sample(unused, math.atan2(x_q[n], x_i[n]))
         unused.remove(m)
@@ -241,10 +249,11 @@ LIMITS_ERROR = [(2 ** 15, 3), (5, 2 ** 15)]
 def limits(chain):
     lam = f24.encode(2.0 ** (-124 - chain))[0]
     delta_inv = f24.encode(2.0 ** (-110 - chain))[0]
-    regs = mc.base_registers(chain=chain, update_count=1, lambda_=lam, lambda_inv=f24.ONE,
-                             delta_inv=delta_inv, taps=(0,) * 7 + (0x4000,))
+    regs = mc.base_registers(chain=chain, align_delay=36 + chain, update_count=1, lambda_=lam,
+                             lambda_inv=f24.ONE, delta_inv=delta_inv, taps=(0,) * 7 + (0x4000,))
     case = mc.Case(f"row_limits{chain}", f"{('u_west', 'u_east')[chain]}, CHAIN {chain}: one block of one "
-                   f"update from INIT, LAMBDA 2^{-124 - chain}, LAMBDA_INV 1, DELTA_INV 2^{-110 - chain}, "
+                   f"update from INIT, ALIGN_DELAY {36 + chain}, LAMBDA 2^{-124 - chain}, LAMBDA_INV 1, "
+                   f"DELTA_INV 2^{-110 - chain}, "
                    "TAP7 alone; publication 1 holds exact ties and saturated words of both signs in "
                    "coef_i and coef_q", seed=231 + chain, regs=regs)
     q315_edge_block(case, LIMITS_REGRESSOR[chain], LIMITS_ERROR[chain])
@@ -268,11 +277,18 @@ STOP_BLOCKS = 12
 PREFILL_STOP_BLOCKS = 4
 
 
+# DELTA_INV has fraction bits 8 to 0 set and bit 9 clear, and P_LIMIT is one
+# unit in the last place above it, so the diagonal at INIT is below the limit
+# by that unit alone.
+STOP_DELTA_INV = 0x42C9FF
+STOP_P_LIMIT = STOP_DELTA_INV + 1
+
+
 def stop0():
-    regs = mc.base_registers(chain=0, update_count=1)
-    case = mc.Case("row_stop0", f"u_west, CHAIN 0: {STOP_BLOCKS} blocks of 1 update, sequential; each "
-                   "block is stopped near the end of its basis phase and run again, which leaves "
-                   "its publication as it is",
+    regs = mc.base_registers(chain=0, update_count=1, delta_inv=STOP_DELTA_INV, p_limit=STOP_P_LIMIT)
+    case = mc.Case("row_stop0", f"u_west, CHAIN 0: {STOP_BLOCKS} blocks of 1 update, sequential, "
+                   "DELTA_INV 0x42C9FF, P_LIMIT 0x42CA00; each block is stopped near the end of its "
+                   "basis phase and run again, which leaves its publication as it is",
                    seed=221, regs=regs)
     for send_after in range(STOP_BLOCKS):
         case.block(send_after)
@@ -280,8 +296,9 @@ def stop0():
 
 
 def stop1():
-    regs = mc.base_registers(chain=1, update_count=1)
-    case = mc.Case("row_stop1", f"u_east, CHAIN 1: {PREFILL_STOP_BLOCKS} blocks of 1 update, sequential; "
+    regs = mc.base_registers(chain=1, update_count=1, delta_inv=STOP_DELTA_INV, p_limit=STOP_P_LIMIT)
+    case = mc.Case("row_stop1", f"u_east, CHAIN 1: {PREFILL_STOP_BLOCKS} blocks of 1 update, sequential, "
+                   "DELTA_INV 0x42C9FF, P_LIMIT 0x42CA00; "
                    "each block is stopped after its basis phase, before its update starts, and run "
                    "again, which leaves its publication as it is",
                    seed=222, regs=regs)
