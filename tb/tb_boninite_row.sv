@@ -917,6 +917,24 @@ module tb_boninite_row;
     end
   endtask
 
+  // Writes the chain's second register list, then CONTROL = 0, which applies
+  // it. The list follows the first FFFF of regs.hex.
+  task automatic apply_second_list(input int chain);
+    logic [15:0] entry;
+    int first;
+    first = 0;
+    while (first < MAX_REGS && regs_memory[chain*MAX_REGS + first] != 16'hFFFF)
+      first++;
+    for (int k = first + 1; k < MAX_REGS; k++) begin
+      entry = regs_memory[chain*MAX_REGS + k];
+      if (entry == 16'hFFFF)
+        break;
+      ring_write(4'(chain), entry[15:8], entry[7:0]);
+    end
+    ring_write(4'(chain), REG_CONTROL, 8'h00);
+    $display("NOTE [%s] chain %0d second register list applied at core edge %0d", test_name, chain, core_edge);
+  endtask
+
   // =========================================================================
   // Sequences
   // =========================================================================
@@ -1039,6 +1057,12 @@ module tb_boninite_row;
       send_block(chain, block);
       $display("NOTE [%s] chain %0d block %0d window from core edge %0d to %0d", test_name, chain, block,
                window_first_edge[chain*MAX_BLOCKS + block], window_last_edge[chain*MAX_BLOCKS + block]);
+
+      // The special block of a case gets the second register list in its
+      // basis phase, which starts when its window ends if no block is in
+      // process. The model applies that list from the next block on.
+      if (block == int'(meta_memory[chain*META_LINES + 6]))
+        apply_second_list(chain);
     end
   endtask
 

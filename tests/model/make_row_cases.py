@@ -136,7 +136,7 @@ def near_step_sample(magnitudes, theta):
 SATURATED_SAMPLES = ((-32768, 0), (32767, -32768), (-32768, 32767), (-32768, -32768))
 
 
-def near_step_block(case, send_after, count):
+def near_step_block(case, send_after, count, registers=None):
     """A full-scale block whose samples up to the last updated one sit near
     the rounding steps of the magnitude and of the power products.
 
@@ -156,23 +156,32 @@ def near_step_block(case, send_after, count):
         m, x_i[n], x_q[n] = near_step_sample(unused, math.atan2(x_q[n], x_i[n]))
         unused.remove(m)
         assert dm.magnitude(x_i[n: n + 1], x_q[n: n + 1])[0] == m
+    registers = registers or case.regs
     words = case.model.wcap_words(send_after)
-    y_i, y_q = case.plant.respond(x_i, x_q, case.regs.taps, words, case.rng)
-    case.given_block(send_after, (x_i, x_q), (y_i, y_q))
+    y_i, y_q = case.plant.respond(x_i, x_q, registers.taps, words, case.rng)
+    case.given_block(send_after, (x_i, x_q), (y_i, y_q), registers=registers)
+
+
+# Taps written and applied in the basis phase of block 0 of row_dense0
+TAPS_WIDE = pl.lowpass_taps(0.3)
 
 
 def dense0():
     regs = mc.base_registers(chain=0, update_count=10, delta_inv=f24.encode(255.0)[0], taps=TAPS_UNIT_EDGE)
+    changed = regs.with_values(taps=TAPS_WIDE)
     case = mc.Case("row_dense0", "u_west, CHAIN 0: 7 blocks of 10 updates, pipelined, DELTA_INV 255 "
                    "(significand 1.1111111b), TAP0 = 1; block 0 has every updated order-1 I sum one unit "
-                   "below a rounding step; blocks 5 and 6 are full scale with samples near the rounding "
-                   "steps of the magnitude and the power products; closed loop through a weak amplifier",
-                   seed=211, regs=regs, plant=WEAK_AMPLIFIER)
+                   "below a rounding step; the second register list (wide taps) is written and applied "
+                   "once block 0's window has ended, in its basis phase, so the taps change from block 1 on; "
+                   "blocks 5 and 6 are full scale with samples near the rounding steps of the magnitude and "
+                   "the power products; closed loop through a weak amplifier",
+                   seed=211, regs=regs, plant=WEAK_AMPLIFIER, event_block=0)
+    case.later_writes = mc.register_writes(changed, ["taps"])
     edge_block(case, 10)
     for send_after in (0, 1, 2, 3):
-        case.block(send_after, rms=0.3)
+        case.block(send_after, registers=changed, rms=0.3)
     for send_after in (4, 5):
-        near_step_block(case, send_after, 10)
+        near_step_block(case, send_after, 10, registers=changed)
     return case
 
 
