@@ -250,7 +250,7 @@ def q315_words(regressor, error):
 # e in units is (2^15, 3) in u_west and (5, 2^15) in u_east. Each instance
 # has one saturated word and one exact tie of each sign, in coef_i and in
 # coef_q.
-LIMITS_REGRESSOR = [((17, 0), (0, -21), (-19, 0), (0, 19)),
+LIMITS_REGRESSOR = [((17, 0), (0, -21), (-9, 0), (0, 19)),
                     ((23, 0), (0, -17), (-25, 0), (0, 19))]
 LIMITS_ERROR = [(2 ** 15, 3), (5, 2 ** 15)]
 
