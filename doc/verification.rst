@@ -147,16 +147,20 @@ ring_reset  Three ring resets in mid-frame while both chains adapt: frames are l
 dense       In test mode, seven blocks on each chain (row_dense0, row_dense1) with large
             first steps through amplifiers far from unity, so that errors in the float
             datapath reach the published Q3.15 words. One block of u_west holds every
-            updated order-1 filter sum one unit below a rounding step. Blocks 5 and 6 of
-            each chain are full scale, with every sample up to the last updated one near
-            the rounding steps of the magnitude and of a power product.
+            updated order-1 filter sum one unit below a rounding step. The taps of u_west
+            are rewritten and applied in the basis phase of that block, and the model
+            takes them from the next block on (DR-02). Blocks 5 and 6 of each chain are
+            full scale, with the samples up to the last updated one near the rounding
+            steps of the magnitude and of a power product, except four whose magnitude
+            saturates.
 stop        Twelve one-update blocks on u_west (row_stop0), each stopped near the end of
             its basis phase and run again, with STOP swept across that end, so that
             one lands in its last cycle. u_east publishes nothing before its own INIT.
             Then four one-update blocks on u_east (row_stop1), each stopped in the 32
             cycles between the end of its basis phase and the start of its update, so
             that the bank stays full and the block runs again after RUN. The published
-            sets are unchanged by the stops.
+            sets are unchanged by the stops. Both cases start with the diagonal of P
+            one unit in the last place below P_LIMIT.
 core_reset  Both cores are reset (the row shares core_rst_n) while both chains process
             block 1, and from before the reset the ring carries frames at most two idle
             cycles apart. STATUS, FLAGS and BLOCKS then read zero. INIT and RUN are
@@ -169,7 +173,9 @@ limits      Each INIT is followed at once by a RUN, which arrives while INIT is 
             and must be refused. The instance ends INIT stopped, with CMD_REFUSED set,
             and CLEAR removes the flag. Then one block of one update from INIT on each
             chain (row_limits0, row_limits1) publishes in coef_i and in coef_q of each
-            instance an exact tie of each sign and a saturated word of each sign.
+            instance an exact tie of each sign and a saturated word of each sign. u_west
+            takes ALIGN_DELAY 36, so that its reference and observation words complete
+            in the same cycles.
 ==========  ============================================================================
 
 At the end of every run but ring, TURNAROUND_MAX of each instance must read
@@ -190,17 +196,21 @@ files, section 5).
 Word                      u_west                          u_east
 ========================  ==============================  ==============================
 Ties (units)              coef_i -31.5, 28.5;             coef_i 32825.5, -62.5;
-                          coef_q 25.5, -28.5              coef_q 42.5, -47.5
-Beyond the range (value)  coef_i 9.5, -9.5;               coef_i -8.5, 9.5;
+                          coef_q 25.5, -13.5              coef_q 42.5, -47.5
+Beyond the range (value)  coef_i 9.5, -4.5;               coef_i -8.5, 9.5;
                           coef_q 10.5, -9.5               coef_q 11.5, -12.5
 ========================  ==============================  ==============================
 
 A tie has no bit below its half bit, so a conversion that finds a sticky bit
 there rounds a negative tie down. A value from 8 to 16 has exponent 130, and
 a saturation test that loses an exponent bit converts it as a small value.
+The values beyond the range all have exponent 130 but -4.5, which has 129.
 
-The full-scale blocks of the dense run aim at the rounding in the basis
-generator. Each sample up to the last updated one has a power I^2 + Q^2 less
+The full-scale blocks of the dense run aim at the rounding and the
+saturation in the basis generator. Samples 3, 10, 17 and 24 of these blocks
+are (-32768, 0), (32767, -32768), (-32768, 32767) and (-32768, -32768), whose
+power lies above 32767^2 + 32767, so their magnitude saturates at 32767.
+Every other sample up to the last updated one has a power I^2 + Q^2 less
 than 64 below f^2 + f, where the rounded magnitude moves from f to f + 1,
 and a magnitude m for which one power product p_j = q15mul(p_(j-1), m),
 j = 2 to 7, lies less than 64 above its rounding step. An error in the last
@@ -208,6 +218,12 @@ steps of the root or in the low bits of the product then moves m or p_j by
 one, and every higher order of that sample with it. At full scale order 8 is
 about as large as order 1, so rows 28 to 31 carry a large share of alpha, and
 an error in their conversion to float moves g and every step of the update.
+
+The stop cases set DELTA_INV to 0x42C9FF, whose fraction bits 8 to 0 are set
+and bit 9 is clear, and P_LIMIT to 0x42CA00, one unit in the last place
+above it. The first update after INIT therefore runs with the case's lambda,
+and the later ones, whose diagonal has grown past the limit under
+LAMBDA_INV, with lambda = 1 and the P_LIMIT flag set.
 
 The row shares one ring_rst_n, so its bench cannot release u_east alone in
 mid-frame. That case is covered for one node by the macro's ring_reset run.
@@ -224,11 +240,11 @@ u_east (more than about nine).
 5.1 Mutant survivors
 --------------------
 
-Run 17's row was drawn twice by the sign-off mutant check, with the default
-seed and with ``--seed 1``. Each survivor of those draws is listed below
-with the run that now catches it, or with the reason why no run can. Each
-catching run was seen to fail on the draw's own mutated build with the
-mutant on and to pass with none.
+Run 17's row was drawn by the sign-off mutant check with the default seed
+and with ``--seed 1``, and with ``--seed 2`` as a probe. Each survivor of
+those draws is listed below with the run that now catches it, or with the
+reason why no run can. Each catching run was seen to fail on the draw's own
+mutated build with the mutant on and to pass with none.
 
 The survivors of the default draw are listed in the table below.
 
@@ -240,10 +256,10 @@ Number  Mutant                                     Outcome
 15      u_west.u_basis.u_mul_p.low_sum[6] stuck    dense. A power product just above its rounding
         at 0                                       step loses 64 when that bit of its partial sum
                                                    is set, and rounds one lower. Blocks 5 and 6 of
-                                                   u_west hold 9 and 3 such products, counted by a
+                                                   u_west hold 7 and 6 such products, counted by a
                                                    simulation of the multiplier alone.
                                                    Publication 6 differs in all 32 words and
-                                                   publication 7 in 27.
+                                                   publication 7 in 30.
 22      Lane 0 memory A enable of u_west stuck at  None. The stuck enable repeats A's last
         1 at the SRAM pin                          access, the same case as the macro's lane 1
                                                    memory B enable in section 6.
@@ -262,23 +278,23 @@ Number  Mutant                                       Outcome
         STOP term                                    sends the engine to idle at once, without
                                                      the block's end, and u_east never reports
                                                      stopped.
-8       u_west: a trailing-bit condition of the      limits. The coef_q tie of -28.5 units reads
-        coef_q conversion inverted                   -29.
+8       u_west: a trailing-bit condition of the      limits. The coef_q tie of -13.5 units reads
+        coef_q conversion inverted                   -14.
 12      u_east lane 1 memory B enable stuck at 1 at  None. The case of the macro's lane 1 memory
         the SRAM pin                                 B enable argued in section 6.
 16      u_west: bit 5 of a tail fix-to-float result  dense. A fraction bit of the order-8 real
         stuck at 1                                   parts in alpha's last group is forced to 1.
                                                      Publication 6 of u_west differs in all 32
-                                                     words and publication 7 in 26.
+                                                     words and publication 7 in 30.
 19      u_east: bit 6 of a square-root trial value   dense. The root's last steps accept a trial
         stuck at 0                                   64 too small, so a sample just below the
                                                      rounding step gets the magnitude f + 1. Of
                                                      the updated samples of blocks 5 and 6 of
-                                                     u_east, 9 and 8 do, counted by a bit-level
+                                                     u_east, 9 and 7 do, counted by a bit-level
                                                      model of the root. Publication 6 differs in
-                                                     all 32 words and publication 7 in 30.
-31      u_west: bit 16 of the coef_i conversion's    limits. The coef_i values 9.5 and -9.5 read 0
-        saturation test stuck at 0                   instead of the saturated words.
+                                                     all 32 words and publication 7 in 31.
+31      u_west: bit 16 of the coef_i conversion's    limits. The coef_i value 9.5 reads 0 instead
+        saturation test stuck at 0                   of the saturated word.
 96      u_east: the gain unit's last_pipe reset      None, as argued below.
         term stuck at 0
 104     u_east: the turnaround count's start term    Every run but ring. TURNAROUND_MAX reads 1
@@ -301,10 +317,69 @@ by the sign-off's own proof, which left it undecided. As argued, no output
 can show survivors 2, 12, 22 and 96, so the row keeps four survivors that
 no run catches.
 
-Both draws were run again by the sign-off mutant check on the seven runs,
-with the same RTL and the same mutants. The figures before and after the
-new runs and checks are compared in the table below. The bench check ran the
-seven runs in 22.0 s together.
+A third draw (``--seed 2``) was run as a probe on the same RTL. It caught 24
+of 30 over all modules, under the bar, and 16 of 20 in control logic. Its
+survivors are listed in the table below.
+
+======  ===========================================  ============================================
+Number  Mutant                                       Outcome
+======  ===========================================  ============================================
+9       u_west: bit 1 of a trailing-bit index of     limits. Where bit 11 is the lowest set bit
+        the coef_q conversion stuck at 0             of the fraction, the index reads 9 instead
+                                                     of 11, so the tie of -13.5 units, whose half
+                                                     bit is bit 11, reads -14.
+13      u_east: the root's saturation flag stuck at  dense. The four saturating samples of blocks
+        0                                            5 and 6 take their unsaturated root, cut to
+                                                     15 bits. Publication 6 differs in all 32
+                                                     words.
+15      u_east: the remainder term of the            None. The sticky bit decides only a quotient
+        reciprocal's sticky bit stuck at 1           exactly halfway between two float24 values,
+                                                     and 1/a is a dyadic fraction only when a is
+                                                     a power of two, which the reciprocal takes
+                                                     as exact.
+25      u_east: the below-range test of lane 1's     Not caught, and no run was added for it.
+        u_add_re stuck at 1 where rounding carries   Only a result that rounds up to the next
+        into the exponent                            power of two is flushed to zero.
+30      u_east: bit 17 left out of the zero test of  Not caught, and no run was added for it.
+        the gain unit's u_add1                       Only a difference that is exactly the power
+                                                     of two below the larger operand's binade
+                                                     (1.25 less 0.75, for example) reads as zero.
+31      u_west: bit 9 of lane 1's P_LIMIT order key  stop. At the first update after INIT the
+        stuck at 0                                   diagonal, 0x42C9FF, lies one unit below
+                                                     P_LIMIT, and a key without bit 9 puts the
+                                                     limit below it. The update then runs with
+                                                     lambda = 1, and publication 1 differs.
+91      u_west: the r sum's issue allowed in the     None. The sum of rows 0 to 15 starts in
+        cycle of its start                           cycle 259 of the update and ends 48 cycles
+                                                     later, before the sum of rows 16 to 23
+                                                     starts in cycle 391, so no sum is active
+                                                     when one starts.
+94      u_west: the capture's pending observation    limits. At ALIGN_DELAY 36 the observation
+        word never set                               words of u_west meet reference words, and
+                                                     all four nonzero words of publication 1
+                                                     differ.
+98      u_west: the basis generator taking its tap   dense. The taps written in the basis phase
+        copy in every cycle                          of block 0 reach that block, and
+                                                     publication 1 differs in all 32 words.
+106     u_east: the e load of the gain unit's w_cap  None. The register then takes e_diff in the
+        register inverted                            cycles before, and e_diff holds through the
+                                                     update, so e is converted from the same
+                                                     value. Each entry of xi loads its own word
+                                                     first.
+107     u_east: lane 0 writing after even pass-2     None. The extra write puts a half-finished
+        entries too                                  word at the address that the odd entry
+                                                     writes one cycle later, and the copy being
+                                                     written is not read before pass 2 ends.
+======  ===========================================  ============================================
+
+The outcomes of survivors 15, 91, 106 and 107, like those of 2, 12, 22 and
+96, were reasoned from the RTL and not proved. Survivors 25 and 30 stay
+open.
+
+The three draws were run again by the sign-off mutant check on the seven
+runs, with the same RTL and the same mutants. The figures before and after
+the new runs and checks are compared in the table below. The bench check ran
+the seven runs in 23.0 s together.
 
 ====================================  ==========  ==========
 Draw                                  Before      After
@@ -313,6 +388,8 @@ Default seed, all modules (bar 26)    27 of 30    28 of 30
 Default seed, control logic (bar 14)  20 of 20    20 of 20
 Seed 1, all modules (bar 26)          24 of 30    29 of 30
 Seed 1, control logic (bar 14)        17 of 20    19 of 20
+Seed 2, all modules (bar 26)          24 of 30    27 of 30
+Seed 2, control logic (bar 14)        16 of 20    17 of 20
 ====================================  ==========  ==========
 
 6 Mutants
