@@ -249,7 +249,9 @@ coefficient step uses the pass-2 datapath with P replaced by w_i, lambda_inv
 by 1.0, h by -1.0 and pi_j by conj(c), substitutions that are exact.
 
 The turnaround runs as in the table below, with cycle 0 the last pass-1
-read. It measures 27 cycles in every update.
+read. It measures 27 cycles in every update, so consecutive update starts of
+a block lie 1,067 cycles apart (512 + 27 + 512 + 16), the value that
+UPDATE_CYCLES then holds.
 
 ======  ==================================================================
 Cycle   Event

@@ -205,7 +205,8 @@ At the end of every run but ring, TURNAROUND_MAX of each instance must read
 27, the turnaround of the specification's schedule. Where a block has more
 than one update, UPDATE_CYCLES must read 1,067, the sum of pass 1, the
 turnaround, pass 2 and the coefficient step in the specification's cycle
-budget (512 + 27 + 512 + 16).
+budget (512 + 27 + 512 + 16), which the specification, section 2.5, gives as
+the steady-state value.
 
 The limits block of each instance sets LAMBDA_INV to 1.0 and DELTA_INV to
 2^14 times LAMBDA, and its samples stay below 64, so only order 1 is nonzero
@@ -279,10 +280,9 @@ Number  Mutant                                     Outcome
 15      u_west.u_basis.u_mul_p.low_sum[6] stuck    dense. A power product just above its rounding
         at 0                                       step loses 64 when that bit of its partial sum
                                                    is set, and rounds one lower. Blocks 5 and 6 of
-                                                   u_west hold 7 and 6 such products, counted by a
-                                                   simulation of the multiplier alone.
-                                                   Publication 6 differs in all 32 words and
-                                                   publication 7 in 30.
+                                                   u_west hold such products. Publication 6
+                                                   differs in all 32 words and publication 7 in
+                                                   30.
 22      Lane 0 memory A enable of u_west stuck at  None. The stuck enable repeats A's last
         1 at the SRAM pin                          access, the same case as the macro's lane 1
                                                    memory B enable in section 6.
@@ -311,11 +311,10 @@ Number  Mutant                                       Outcome
                                                      words and publication 7 in 30.
 19      u_east: bit 6 of a square-root trial value   dense. The root's last steps accept a trial
         stuck at 0                                   64 too small, so a sample just below the
-                                                     rounding step gets the magnitude f + 1. Of
-                                                     the updated samples of blocks 5 and 6 of
-                                                     u_east, 9 and 7 do, counted by a bit-level
-                                                     model of the root. Publication 6 differs in
-                                                     all 32 words and publication 7 in 31.
+                                                     rounding step gets the magnitude f + 1, as
+                                                     some updated samples of blocks 5 and 6 of
+                                                     u_east do. Publication 6 differs in all 32
+                                                     words and publication 7 in 31.
 31      u_west: bit 16 of the coef_i conversion's    limits. The coef_i value 9.5 reads 0 instead
         saturation test stuck at 0                   of the saturated word.
 96      u_east: the gain unit's last_pipe reset      None, as argued below.
