@@ -254,7 +254,29 @@ Run 18 is ``make signoff`` on a clean clone of commit 474e7e6, whose flow
 differs from run 17's only in the stamps, on 8 threads. Its synthesis, placement, tree,
 global-route, route and ECO figures equal run 17's exactly (ECO: setup
 +10.6 ps, hold +10.0 ps, 130,225 cells, 61.6%) and its final stage matched
-too (setup +11.7 ps, hold +3.2 ps). Its GDS and views were written, and its
-sign-off runs had not ended when this record was written, so they are not
-part of it.
+too (setup +11.7 ps, hold +3.2 ps). Its sign-off runs were then started
+again from the same clone and build, and ``make signoff`` ran to its end.
+The results are below.
+
+.. code-block:: text
+
+   SIGNOFF PASS dpd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   5 passed, 0 failed
+   SIGNOFF FAIL row (not signed off): 26 passed; failed: levels; open: record; not applicable: lock, frozen, antenna, rebuilt, goals, faults
+   FLAT func: PASS
+   FLAT shift: PASS
+   FLAT capture: PASS
+
+The macro's figures equal run 17's: setup +11.7 ps at SS, hold +3.2 ps at
+FF, 65.4 mW, 1.17% drop on VDD, 29 of 30 mutants and 19 of 20 in control
+logic, and no DRC marker on 100 of 496 windows. The project's own checks
+passed, and every hand-off view passed the agreement check. The row's
+figures equal those of its recorded run (setup +44.1 ps, hold +21.8 ps,
+131.04 mW, DRC on 227 of 1,134 windows, LVS), and its flat timing equals
+run 17's in every mode. The row's two misses belong to the commit and not
+to the build. Commit 474e7e6 still held the pending row for the levels
+check, which now passes, so the check fails on a stale pending row, and it
+held no recorded row figures, which came with commit dd554f4. The clone lay
+outside the project's folder, so the lock check found nothing to compare
+and reads as not applicable.
 

@@ -17,4 +17,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,note
 16,route,10.6,0.0,-2.3,0,0,17270.9,61.4,fifth pass from the floorplan: capture banks 0.192 um apart; wide clock leaves split at the tree stage; no router marker
 16,final,11.7,0.0,3.2,0,0,17379.5,61.6,ECO swapped no cell and added 591 hold buffers; build lost with its machine before its second sign-off run ended
 17,final,11.7,0.0,3.2,0,0,17379.5,61.6,run 16 rebuilt from synthesis with the same commit: same figures at every stage; full sign-off SIGNOFF PASS (28 checks)
-18,final,11.7,0.0,3.2,0,n/a,17379.5,61.6,make signoff on a clean clone of commit 474e7e6: same figures as run 17 at every stage through final; its sign-off runs had not ended when the session ended
+18,final,11.7,0.0,3.2,0,0,17379.5,61.6,make signoff on a clean clone of commit 474e7e6: same figures as run 17 at every stage and in both sign-off runs; macro SIGNOFF PASS; row fails only on that commit's stale pending row and missing record row
