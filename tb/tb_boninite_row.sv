@@ -1060,7 +1060,9 @@ module tb_boninite_row;
 
       // The special block of a case gets the second register list in its
       // basis phase, which starts when its window ends if no block is in
-      // process. The model applies that list from the next block on.
+      // process. The list lands long before the block's first update, so the
+      // model takes taps from the next block on and the update registers
+      // from this block's first update.
       if (block == int'(meta_memory[chain*META_LINES + 6]))
         apply_second_list(chain);
     end
@@ -1153,8 +1155,9 @@ module tb_boninite_row;
   endtask
 
   // One block of one update on each chain from INIT, whose publication
-  // holds exact Q3.15 ties and saturated words. Each INIT is followed at
-  // once by a RUN that must be refused.
+  // holds exact Q3.15 ties and saturated words, then a block of four
+  // updates on u_east under its second register list. Each INIT is followed
+  // at once by a RUN that must be refused.
   task automatic run_limits();
     start_chains(1'b1);
     fork

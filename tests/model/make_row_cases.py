@@ -270,12 +270,55 @@ def limits(chain):
     return case
 
 
+# Second list of row_limits1, written and applied in the basis phase of
+# block 1. LAMBDA_INV of 2^52 takes P's diagonal from 2^-111 to 2^-59 in
+# update 1 and to 2^-7 in update 2, where h |pi_i|^2 lies far below half a
+# unit in the last place. The diagonal then rounds up to 2^-7 through a carry
+# into the exponent. P reaches about 2^45 in update 3, so P_LIMIT is raised to
+# the largest finite value.
+CARRY_REGISTERS = dict(lambda_=f24.encode(2.0 ** -4)[0], lambda_inv=f24.encode(2.0 ** 52)[0],
+                       p_limit=f24.MAX_FINITE, update_count=4)
+
+# x(7) to x(14) of block 1, every other sample zero. x(7) to x(13) have
+# random phases and magnitudes from 0.4 to 0.9. x(14) only moves phi(21), the
+# tap-0 values of update 4, and puts u_0 at (-45, 5580) units. With d_0 of
+# update 4 at (0.104248046875, -7.23779296875), the two products of the
+# imaginary part of cmulc(d_0, u_0) are then 0.0177... and 0.0099..., whose
+# difference is exactly 2^-7, half the base of the larger one's binade.
+CARRY_SAMPLES = ((8924, -24786), (-17706, -1710), (18285, 6444), (-11621, 7532),
+                 (28104, 8889), (-9757, -13858), (-26672, 11552), (26582, -392))
+CARRY_FIRST_SAMPLE = 7
+
+
+def carry_block(case):
+    """Block 1 of row_limits1: four updates after publication 1, under the
+    second register list, with y zero."""
+    registers = case.regs.with_values(**CARRY_REGISTERS)
+    case.later_writes = mc.register_writes(registers, ["lambda_", "lambda_inv", "p_limit", "update_count"])
+    case.event_block = 1
+    x = [np.zeros(dm.BLOCK, dtype=np.int64), np.zeros(dm.BLOCK, dtype=np.int64)]
+    for offset, sample in enumerate(CARRY_SAMPLES):
+        for part in range(2):
+            x[part][CARRY_FIRST_SAMPLE + offset] = sample[part]
+    y = (np.zeros(dm.BLOCK, dtype=np.int64), np.zeros(dm.BLOCK, dtype=np.int64))
+    records = case.given_block(1, tuple(x), y, registers=registers)
+    assert len(records) == 4 and not any(record.skipped or record.limited for record in records)
+    return registers
+
+
 def limits0():
     return limits(0)
 
 
 def limits1():
-    return limits(1)
+    case = limits(1)
+    case.sequence += ("; block 1, sent after publication 1, runs four updates under the second register list "
+                      "(LAMBDA 2^-4, LAMBDA_INV 2^52, P_LIMIT largest finite, UPDATE_COUNT 4), applied in its "
+                      "basis phase: P's diagonal rounds up to 2^-7 through a carry in update 2, and the two "
+                      "imaginary products of entry 0 of the a priori error differ by exactly half the larger "
+                      "one's binade base in update 4")
+    carry_block(case)
+    return case
 
 
 # ---------------------------------------------------------------------------
