@@ -198,7 +198,10 @@ limits      Each INIT is followed at once by a RUN, which arrives while INIT is 
             chain (row_limits0, row_limits1) publishes in coef_i and in coef_q of each
             instance an exact tie of each sign and a saturated word of each sign. u_west
             takes ALIGN_DELAY 36, so that its reference and observation words complete
-            in the same cycles.
+            in the same cycles. u_east then runs a block of four updates under a second
+            register list, which brings a rounding carry into the exponent on P's
+            diagonal in lane 1 and an exact difference of half a binade into the a
+            priori error.
 ==========  ============================================================================
 
 At the end of every run but ring, TURNAROUND_MAX of each instance must read
@@ -229,6 +232,25 @@ A tie has no bit below its half bit, so a conversion that finds a sticky bit
 there rounds a negative tie down. A value from 8 to 16 has exponent 130, and
 a saturation test that loses an exponent bit converts it as a small value.
 The values beyond the range all have exponent 130 but -4.5, which has 129.
+
+The second block of u_east is sent after publication 1, with x(7) to x(14)
+as its only nonzero samples and y zero. Its register list is written and
+applied in the block's basis phase and sets LAMBDA to 2^-4, LAMBDA_INV to
+2^52, P_LIMIT to the largest finite value and UPDATE_COUNT to 4. P enters
+the block as 2^-111 I, so in update 1 every product of two pi values flushes
+to zero and P leaves as 2^-59 I. In update 2, lambda_inv P_ii is 2^-7 and
+h pi_i conj(pi_i) is less than 2^-65, far below half a unit in the last
+place. The exact P'_ii therefore lies just below 2^-7 and rounds up to it through a
+carry into the exponent. This happens in nine rows of lane 1 (8 to 10, 12,
+13, 20, 21, 28 and 29), whose t_i make up about 7% of alpha in update 3.
+P reaches about 2^45 in update 3, which is why P_LIMIT is raised.
+
+In update 4 the a priori error meets the saturated coef_q of word 0 in
+publication 1, so d_0 is (0.104248046875, -7.23779296875). x(14) puts u_0 at
+(-45, 5580) units. The imaginary part of cmulc(d_0, u_0) then subtracts two
+positive products, about 0.01775 and 0.00994, whose difference is exactly
+2^-7, half the base of the larger one's binade. The model tests of the row
+cases (tests/model/test_row_cases.py) check each of these values.
 
 The full-scale blocks of the dense run aim at the rounding and the
 saturation in the basis generator. Samples 3, 10, 17 and 24 of these blocks
@@ -359,13 +381,19 @@ Number  Mutant                                       Outcome
                                                      and 1/a is a dyadic fraction only when a is
                                                      a power of two, which the reciprocal takes
                                                      as exact.
-25      u_east: the below-range test of lane 1's     Not caught, and no run was added for it.
-        u_add_re stuck at 1 where rounding carries   Only a result that rounds up to the next
-        into the exponent                            power of two is flushed to zero.
-30      u_east: bit 17 left out of the zero test of  Not caught, and no run was added for it.
-        the gain unit's u_add1                       Only a difference that is exactly the power
-                                                     of two below the larger operand's binade
-                                                     (1.25 less 0.75, for example) reads as zero.
+25      u_east: the below-range test of lane 1's     limits. Only a result that rounds up to the
+        u_add_re stuck at 1 where rounding carries   next power of two is flushed to zero. In
+        into the exponent                            update 2 of u_east's second block, nine
+                                                     diagonal entries of lane 1 round up to 2^-7
+                                                     that way and become zero. All 32 words of
+                                                     publication 2 differ.
+30      u_east: bit 17 left out of the zero test of  limits. Only a difference that is exactly the
+        the gain unit's u_add1                       power of two below the larger operand's
+                                                     binade (1.25 less 0.75, for example) reads as
+                                                     zero. In update 4 of u_east's second block,
+                                                     entry 0 of the a priori error is such a
+                                                     difference, and all 32 words of publication 2
+                                                     differ.
 31      u_west: bit 9 of lane 1's P_LIMIT order key  stop. At the first update after INIT the
         stuck at 0                                   diagonal, 0x42C9FF, lies one unit below
                                                      P_LIMIT, and a key without bit 9 puts the
@@ -395,8 +423,7 @@ Number  Mutant                                       Outcome
 ======  ===========================================  ============================================
 
 The outcomes of survivors 15, 91, 106 and 107, like those of 2, 12, 22 and
-96, were reasoned from the RTL and not proved. Survivors 25 and 30 stay
-open.
+96, were reasoned from the RTL and not proved.
 
 The three draws were run again by the sign-off mutant check on the seven
 runs, with the same RTL and the same mutants. The figures before and after
