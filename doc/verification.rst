@@ -426,20 +426,25 @@ The outcomes of survivors 15, 91, 106 and 107, like those of 2, 12, 22 and
 96, were reasoned from the RTL and not proved.
 
 The three draws were run again by the sign-off mutant check on the seven
-runs, with the same RTL and the same mutants. The figures before and after
-the new runs and checks are compared in the table below. The bench check ran
-the seven runs in 23.0 s together.
+runs, with the same RTL and the same mutants. The table below gives their
+figures before the runs and checks of this section, after them, and after
+the second limits block of u_east. With that block the bench check ran the
+seven runs in 24.0 s together.
 
-====================================  ==========  ==========
-Draw                                  Before      After
-====================================  ==========  ==========
-Default seed, all modules (bar 26)    27 of 30    28 of 30
-Default seed, control logic (bar 14)  20 of 20    20 of 20
-Seed 1, all modules (bar 26)          24 of 30    29 of 30
-Seed 1, control logic (bar 14)        17 of 20    19 of 20
-Seed 2, all modules (bar 26)          24 of 30    27 of 30
-Seed 2, control logic (bar 14)        16 of 20    17 of 20
-====================================  ==========  ==========
+====================================  ==========  ==========  ============
+Draw                                  Before      After       Second block
+====================================  ==========  ==========  ============
+Default seed, all modules (bar 26)    27 of 30    28 of 30    28 of 30
+Default seed, control logic (bar 14)  20 of 20    20 of 20    20 of 20
+Seed 1, all modules (bar 26)          24 of 30    29 of 30    29 of 30
+Seed 1, control logic (bar 14)        17 of 20    19 of 20    19 of 20
+Seed 2, all modules (bar 26)          24 of 30    27 of 30    29 of 30
+Seed 2, control logic (bar 14)        16 of 20    17 of 20    17 of 20
+====================================  ==========  ==========  ============
+
+With the second block the draws leave survivors 2 and 22 (default seed), 12
+and 96 (seed 1), and 15, 91, 106 and 107 (seed 2). The tables above give the
+reason why no run can catch each of them.
 
 6 Mutants
 =========
