@@ -186,8 +186,8 @@ def render_case(case):
     values = [len(case.blocks), len(case.publications), case.flags_phase1, case.flags_end, case.discards,
               case.phase2_publication, case.event_block]
     if case.phases:
-        lines += ", then for phases 3 and 4: FLAGS at the end of the phase before, first publication (0: none)"
-        for phase in case.phases + [dict(flags=0, publication=0)] * (2 - len(case.phases)):
+        lines += ", then for phases 3 to 5: FLAGS at the end of the phase before, first publication (0: none)"
+        for phase in case.phases + [dict(flags=0, publication=0)] * (3 - len(case.phases)):
             values += [phase["flags"], phase["publication"]]
     put("meta.hex", [f"// sequence: {case.sequence}", lines] + [f"{value:02X}" for value in values])
     return files
@@ -310,7 +310,8 @@ def alpha_ovf():
                 "pipelined with DELTA_INV 2^120; phase 3: the same with the third list, block 4 of one "
                 "update whose t_0 is rounded up by its sticky bit alone; phase 4: the same with the fourth "
                 "list, block 5 of one update whose pass-2 sums on the diagonal carry past the largest "
-                "finite value in lane 1 only",
+                "finite value in lane 1 only; phase 5: the same with the fifth list, block 6 of one update "
+                "whose alpha is 2^-63 (1 + 2^-15)",
                 seed=108, regs=regs)
     for send_after in (0, 0):
         records = case.block(send_after, rms=0.1, peak=0.3)
@@ -333,8 +334,15 @@ def alpha_ovf():
     carry = sticky.with_values(**CARRY_REGISTERS)
     case.next_phase(carry, ["lambda_", "lambda_inv", "delta_inv", "taps"])
     case.given_block(len(case.publications) - 1, *carry_block(), registers=carry)
+    assert case.model.flags == dm.FLAG_OVERFLOW
+
+    recip = carry.with_values(**RECIP_REGISTERS)
+    case.next_phase(recip, ["lambda_", "lambda_inv", "delta_inv", "taps"])
+    records = case.given_block(len(case.publications) - 1, *recip_block(), registers=recip)
+    assert f24.encode(records[0].alpha)[0] == RECIP_ALPHA
+    assert case.publications[-1][0][0] == 3 * 2 ** 15
     case.flags_end = case.model.flags
-    assert case.flags_end == dm.FLAG_OVERFLOW
+    assert case.flags_end == 0
     return case
 
 
@@ -404,6 +412,25 @@ def carry_block():
     x_i[3:10] = (-3 * a, 2 * a, 2 * a, 2 * a, -a, -a, -a)
     zero = np.zeros(dm.BLOCK, dtype=np.int64)
     return (x_i, zero), (zero, zero)
+
+
+# Block of one update from INIT whose alpha, 2^-63 (1 + 2^-15), has exponent
+# field 64, one bit from zero, and fraction 1, one bit from a power of two.
+# TAP0 = 0x7FFF and x(18) = (1, 0) make u_0 = 2^-15 the only nonzero
+# regressor value, so t_0 = DELTA_INV 2^-30 exactly and LAMBDA = 2^-114 is
+# lost in alpha's rounding. g = 1/alpha rounds to 2^63 (1 - 2^-15), and
+# y(18) = (-1, 0) gives e = (2, 0) / 2^15, so the step pi_0 c =
+# 2 (1 + 2^-15) g 2^-63 rounds to exactly 2 and w_0 = 3. A reciprocal that
+# took alpha for a power of two would give 2^63 and w_0 = 3 + 2^-14, two
+# Q3.15 units more. One that took it for zero would give the largest finite
+# value, and w_0 would saturate.
+RECIP_ALPHA = 0x200001
+RECIP_REGISTERS = dict(lambda_=f24.encode(2.0 ** -114)[0], lambda_inv=f24.ONE,
+                       delta_inv=f24.encode(2.0 ** -33 * (1 + 2.0 ** -15))[0], taps=(0x7FFF, 0, 0, 0, 0, 0, 0, 0))
+
+
+def recip_block():
+    return single_sample(18, (1, 0), (-1, 0))
 
 
 def limits():

@@ -739,3 +739,36 @@ def test_alpha_ovf_carry_block():
             assert 1 <= share < 2
         else:
             assert share < Fraction(1, 2)
+
+
+def test_alpha_ovf_recip_block():
+    """Phase 5 of alpha_ovf: alpha has exponent field 64 and fraction 1, and
+    a reciprocal of 2^63 instead of the rounded 2^63 (1 - 2^-15) moves w_0 by
+    two Q3.15 units."""
+    import make_cases as mc
+    (x_i, x_q), (y_i, y_q) = mc.recip_block()
+    regs = mc.RECIP_REGISTERS
+    phi_i, phi_q = dm.basis(x_i, x_q, regs["taps"])
+    u_re, u_im = dm.regressor(phi_i, phi_q, dm.FIRST_SAMPLE)
+    assert list(np.nonzero(u_re)[0]) == [0] and not u_im.any() and u_re[0] == 2.0 ** -15
+    e = f24.encode((phi_i[0][dm.FIRST_SAMPLE] - y_i[dm.FIRST_SAMPLE]) / 2 ** 15)[0]
+    assert f24.decode(e) == 2.0 ** -14
+
+    pi = f24.fmul(regs["delta_inv"], f24.encode(u_re[0])[0])[0]
+    t = f24.fmul(f24.encode(u_re[0])[0], pi)[0]
+    alpha = f24.fadd(f24.fadd(t, regs["lambda_"])[0], 0)[0]
+    assert alpha == mc.RECIP_ALPHA and alpha >> 15 == 64 and alpha & 0x7FFF == 1
+
+    def first_word(g):
+        c = f24.fmul(g, e)[0]
+        w = f24.fadd(f24.ONE, f24.fmul(pi, c)[0])[0]
+        return round(f24.decode(w) * 2 ** 15)
+
+    assert f24.frecip(alpha)[0] == f24.encode(2.0 ** 63 * (1 - 2.0 ** -15))[0]
+    assert first_word(f24.frecip(alpha)[0]) == 3 * 2 ** 15
+    assert first_word(f24.encode(2.0 ** 63)[0]) == 3 * 2 ** 15 + 2
+
+    coef = np.array(read_hex("alpha_ovf", "coef.hex")).reshape(-1, 32)
+    meta = read_hex("alpha_ovf", "meta.hex")
+    assert meta[12] == len(coef) - 2
+    assert int(coef[-1, 0]) & 0x3FFFF == 3 * 2 ** 15
