@@ -366,6 +366,7 @@ module tb_boninite_dpd;
   int          stream_tag_fault_from = -1;
   logic [2:0]  stream_fault_tag = 3'd0;
   int          stream_valid_drop_at = -1;
+  bit          ref_flood = 1'b0;
   longint      window_first_edge = 0;
   longint      window_last_edge = 0;
 
@@ -405,7 +406,10 @@ module tb_boninite_dpd;
         stream_busy = 1'b0;
       end
     end else begin
-      ref_valid <= 1'b0;
+      // Reference samples offered during INIT end with its first word
+      if (ref_flood && coef_valid === 1'b1)
+        ref_flood = 1'b0;
+      ref_valid <= ref_flood;
       ref_i <= noise[31:16];
       ref_q <= noise[15:0];
       if (obs_probe_request) begin
@@ -1026,15 +1030,25 @@ module tb_boninite_dpd;
       end
     endtask
 
+    // No window opens before INIT's coef_last, so reference samples offered
+    // in every cycle from INIT's load to its publication leave
+    // WINDOW_DISCARDS and the banks as they were.
     task automatic initialize();
-      int target;
+      int         target;
+      logic [7:0] discards;
       target = pub_count + 1;
       pub_forbidden = 1'b0;
+      settle();
+      read_register(REG_WINDOW_DISCARDS, discards);
       write_control(CMD_INIT);
       init_count = init_count + 1;
+      wait_apply();
+      ref_flood = 1'b1;
       wait_publications(target, 20000, "INIT");
+      expect_true("reference samples offered during INIT still on at its publication", !ref_flood);
       settle();
       wait_register(REG_STATUS, 8'hFF, STATUS_INITIALIZED, 8, "STATUS after INIT");
+      check_register(REG_WINDOW_DISCARDS, discards, "WINDOW_DISCARDS after reference samples offered during INIT");
     endtask
 
     // BLOCK_ACTIVE is left out, because a full bank starts at once.
