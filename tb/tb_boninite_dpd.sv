@@ -1179,13 +1179,23 @@ module tb_boninite_dpd;
     endtask
 
     // A second core reset with the ring busy, and INIT written before the
-    // reload. Frames one idle cycle apart hold the reload back, so it
-    // toggles apply four ring cycles after the INIT frame, while INIT is
-    // pending. The reload carries no command, so nothing is refused.
-    task automatic core_reset_then_init();
-      longint first_edge;
-      int     target;
+    // reload. Frames one idle cycle apart hold the reload back. The writes
+    // of ALIGN_DELAY and UPDATE_COUNT for the next block follow INIT with
+    // no CONTROL write, so only the reload brings them to the core. It
+    // toggles apply four ring cycles after the last of them, while INIT is
+    // pending, and carries no command, so nothing is refused.
+    task automatic core_reset_then_init(input int block);
+      longint     first_edge;
+      int         target;
+      logic [7:0] reload_address [3];
+      logic [7:0] reload_data [3];
       target = pub_count + 1;
+      reload_address[0] = REG_ALIGN_LOW;
+      reload_address[1] = REG_ALIGN_HIGH;
+      reload_address[2] = REG_UPDATE_COUNT;
+      reload_data[0] = 8'(block_align(block));
+      reload_data[1] = 8'(block_align(block) >> 8);
+      reload_data[2] = 8'(block_count(block));
       $display("NOTE %s [%s] second core reset at core edge %0d, ring busy", now_text(), test_name, core_edge);
       ring_lock();
       fork
@@ -1201,6 +1211,10 @@ module tb_boninite_dpd;
       pubs_before_core_reset = pub_count;
       pub_forbidden = 1'b0;
       ring_send_unlocked({40'd0, CMD_INIT, REG_CONTROL, 8'h00}, 3, first_edge);
+      for (int k = 0; k < 3; k++) begin
+        ring_send_unlocked({40'd0, reload_data[k], reload_address[k], 8'h00}, 3, first_edge);
+        ring_registers[reload_address[k]] = reload_data[k] & register_mask(reload_address[k]);
+      end
       ring_unlock();
 
       // The INIT write and the reload each flip apply, so its parity stays.
@@ -1253,14 +1267,21 @@ module tb_boninite_dpd;
       expect_true("the sample offered in the first cycle after the core reset was not checked", obs_probe_seen);
       check_register_map("after the core reset", 1'b1, 8'h00);
 
-      // Phase two from INIT
+      // Phase two from INIT. The first block is captured before RUN, at the
+      // ALIGN_DELAY that only the reload brought.
       expect_equal("publication of INIT in phase two", pub_count, meta_memory[5]);
-      core_reset_then_init();
+      expect_true($sformatf("block %0d configures itself, so the reload is not needed", phase_two),
+                  !block_configures(phase_two));
+      core_reset_then_init(phase_two);
+      run_blocks(phase_two, phase_two);
+      settle();
+      check_register(REG_WINDOW_DISCARDS, 8'h00, $sformatf("WINDOW_DISCARDS after block %0d, sent at the reloaded ALIGN_DELAY", phase_two));
+      if (error_count != 0)
+        finish_run();
       run_command();
 
       // The core reset cleared UPDATE_CYCLES, and a block of one update has
       // no two update starts, so the register must still read zero.
-      run_blocks(phase_two, phase_two);
       wait_publications(block_send_after(phase_two) + 2, block_timeout(238) * 2,
                         $sformatf("block %0d", phase_two));
       settle();

@@ -245,12 +245,16 @@ def midwrite():
     return case
 
 
+RELOAD_ALIGN = 100
+
+
 def core_reset():
     regs = base_registers(update_count=4)
     case = Case("core_reset", "phase 1: blocks 0 and 1 pipelined, block 1 written with flags bit 0 (third "
-                "CONTROL write); core reset during block 1, which is never published; phase 2: INIT "
-                "(publication 2) and RUN, block 2 written with UPDATE_COUNT 1, then block 3 written with "
-                "UPDATE_COUNT 4 once publication 3 has ended",
+                "CONTROL write); core reset during block 1, which is never published; phase 2: a second "
+                "core reset, INIT (publication 2), ALIGN_DELAY 100 and UPDATE_COUNT 1 written after it "
+                "and brought to the core by the reload alone, block 2 sent before RUN, then block 3 "
+                "written with ALIGN_DELAY 37 and UPDATE_COUNT 4 once publication 3 has ended",
                 seed=104, regs=regs, event_block=1, phase2_publication=2)
     case.block(0)
     case.unpublished_block(0, write=True)
@@ -258,7 +262,7 @@ def core_reset():
 
     case.model.reset()
     case.model.init(regs.delta_inv)
-    case.block(2, registers=regs.with_values(update_count=1), write=True)
+    case.block(2, registers=regs.with_values(update_count=1, align_delay=RELOAD_ALIGN))
     case.block(3, write=True)
     case.flags_end = case.model.flags
     return case
