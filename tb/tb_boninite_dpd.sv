@@ -1587,26 +1587,28 @@ module tb_boninite_dpd;
 
     // Phases of one case, each after CLEAR, STOP, its register list and
     // INIT: skipped updates, saturation, a rounding decided by a sticky bit,
-    // sums that carry past the largest finite value and an alpha one unit
-    // above a power of two.
+    // sums that carry past the largest finite value, an alpha one unit
+    // above a power of two and an alpha that rests on the rounding of t_28.
     task automatic run_alpha_ovf();
       int next_entry;
       int after_list;
       int phases;
       int first_block;
       int last_block;
-      int phase_publication [1:6];
-      int phase_flags [1:5];
+      int phase_publication [1:7];
+      int phase_flags [1:6];
       phase_publication[2] = int'(meta_memory[5]);
       phase_publication[3] = int'(meta_memory[8]);
       phase_publication[4] = int'(meta_memory[10]);
       phase_publication[5] = int'(meta_memory[12]);
+      phase_publication[6] = int'(meta_memory[14]);
       phase_flags[1] = int'(meta_memory[2]);
       phase_flags[2] = int'(meta_memory[7]);
       phase_flags[3] = int'(meta_memory[9]);
       phase_flags[4] = int'(meta_memory[11]);
+      phase_flags[5] = int'(meta_memory[13]);
       phases = 1;
-      while (phases < 5 && phase_publication[phases + 1] != 0)
+      while (phases < 6 && phase_publication[phases + 1] != 0)
         phases = phases + 1;
       phase_publication[phases + 1] = pub_total;
       phase_flags[phases] = int'(meta_memory[3]);

@@ -186,8 +186,8 @@ def render_case(case):
     values = [len(case.blocks), len(case.publications), case.flags_phase1, case.flags_end, case.discards,
               case.phase2_publication, case.event_block]
     if case.phases:
-        lines += ", then for phases 3 to 5: FLAGS at the end of the phase before, first publication (0: none)"
-        for phase in case.phases + [dict(flags=0, publication=0)] * (3 - len(case.phases)):
+        lines += ", then for phases 3 to 6: FLAGS at the end of the phase before, first publication (0: none)"
+        for phase in case.phases + [dict(flags=0, publication=0)] * (4 - len(case.phases)):
             values += [phase["flags"], phase["publication"]]
     put("meta.hex", [f"// sequence: {case.sequence}", lines] + [f"{value:02X}" for value in values])
     return files
@@ -315,7 +315,8 @@ def alpha_ovf():
                 "update whose t_0 is rounded up by its sticky bit alone; phase 4: the same with the fourth "
                 "list, block 5 of one update whose pass-2 sums on the diagonal carry past the largest "
                 "finite value in lane 1 only; phase 5: the same with the fifth list, block 6 of one update "
-                "whose alpha is 2^-63 (1 + 2^-15)",
+                "whose alpha is 2^-63 (1 + 2^-15); phase 6: the same with the sixth list, block 7 of one "
+                "update whose alpha is t_24 + t_28, with t_28 60 units of 2^-30 below a rounding step",
                 seed=108, regs=regs)
     for send_after in (0, 0):
         records = case.block(send_after, rms=0.1, peak=0.3)
@@ -345,6 +346,12 @@ def alpha_ovf():
     records = case.given_block(len(case.publications) - 1, *recip_block(), registers=recip)
     assert f24.encode(records[0].alpha)[0] == RECIP_ALPHA
     assert case.publications[-1][0][0] == 3 * 2 ** 15
+    assert case.model.flags == 0
+
+    cancel = recip.with_values(**CANCEL_REGISTERS)
+    case.next_phase(cancel, ["lambda_", "lambda_inv", "delta_inv", "taps"])
+    records = case.given_block(len(case.publications) - 1, *cancel_block(), registers=cancel)
+    assert f24.encode(records[0].alpha)[0] == CANCEL_ALPHA
     case.flags_end = case.model.flags
     assert case.flags_end == 0
     return case
@@ -435,6 +442,25 @@ RECIP_REGISTERS = dict(lambda_=f24.encode(2.0 ** -114)[0], lambda_inv=f24.ONE,
 
 def recip_block():
     return single_sample(18, (1, 0), (-1, 0))
+
+
+# Block of one update from INIT with P = I whose alpha comes from rows 24 and
+# 28 alone. x(18) = (32048, 0) and TAP0 = 0x7FFF make u real and nonzero in
+# tap 0 of every order, from 32047 units in order 1 to 27431 in order 8
+# (row 28), and LAMBDA is the negated sum r of rows 0 to 23, so r + lambda is
+# zero and alpha = t_24 + t_28. The significand product of t_28 = u_28^2 lies
+# 60 units of 2^-30 below its rounding step, and its first radix-4 Booth row
+# (digit -2) holds 2^10 there, so a multiplier that lost that bit would round
+# t_28 up and move alpha by one unit in the last place. y(18) = (-32768,
+# -32768) gives e close to (2, 1), so the step of each of the eight published
+# words is above one, where a unit in the last place of g reaches the word.
+CANCEL_ALPHA = 0x3FB779
+CANCEL_REGISTERS = dict(lambda_=0xC0A4CE, lambda_inv=f24.ONE, delta_inv=f24.ONE,
+                        taps=(0x7FFF, 0, 0, 0, 0, 0, 0, 0))
+
+
+def cancel_block():
+    return single_sample(18, (32048, 0), (-32768, -32768))
 
 
 def limits():

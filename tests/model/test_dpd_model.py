@@ -770,5 +770,32 @@ def test_alpha_ovf_recip_block():
 
     coef = np.array(read_hex("alpha_ovf", "coef.hex")).reshape(-1, 32)
     meta = read_hex("alpha_ovf", "meta.hex")
-    assert meta[12] == len(coef) - 2
-    assert int(coef[-1, 0]) & 0x3FFFF == 3 * 2 ** 15
+    assert int(coef[meta[12] + 1, 0]) & 0x3FFFF == 3 * 2 ** 15
+
+
+def test_alpha_ovf_cancel_block():
+    """Phase 6 of alpha_ovf: lambda cancels rows 0 to 23, and t_28 lies 60
+    units of 2^-30 below its rounding step, where the first Booth row of
+    u_28 u_28 (digit -2) holds 2^10."""
+    import make_cases as mc
+    (x_i, x_q), _ = mc.cancel_block()
+    regs = mc.CANCEL_REGISTERS
+    phi_i, phi_q = dm.basis(x_i, x_q, regs["taps"])
+    u_re, u_im = dm.regressor(phi_i, phi_q, dm.FIRST_SAMPLE)
+    assert list(np.nonzero(u_re)[0]) == list(range(0, dm.SIZE, dm.TAPS)) and not u_im.any()
+    assert u_re[28] == 27431 / 2 ** 15
+
+    u = [f24.encode(value)[0] for value in u_re]
+    t = [f24.fmul(value, value)[0] for value in u]
+    r = 0
+    for i in range(24):
+        r = f24.fadd(r, t[i])[0]
+    assert f24.fadd(r, regs["lambda_"])[0] == 0
+    assert f24.fadd(t[24], t[28])[0] == mc.CANCEL_ALPHA
+
+    significand = (1 << 15) | f24.fields(u[28])[2]
+    product = significand * significand
+    assert product >> 31 == 1 and (1 << 15) - (product & 0xFFFF) == 60
+    assert significand & 3 == 2 and (significand >> 9) & 1
+    t_up = f24.fields(t[28])[2] + 1 | (t[28] & ~0x7FFF)
+    assert f24.fadd(t[24], t_up)[0] == mc.CANCEL_ALPHA + 1
