@@ -132,7 +132,7 @@ module tb_boninite_dpd;
   logic [35:0] coef_memory   [0:32*MAX_PUBS-1];
   logic [39:0] blocks_memory [0:MAX_BLOCKS-1];
   logic [15:0] regs_memory   [0:MAX_REGS-1];
-  logic [31:0] meta_memory   [0:15];
+  logic [31:0] meta_memory   [0:31];
 
   int block_total = 0;
   int pub_total = 0;
@@ -1588,27 +1588,30 @@ module tb_boninite_dpd;
     // Phases of one case, each after CLEAR, STOP, its register list and
     // INIT: skipped updates, saturation, a rounding decided by a sticky bit,
     // sums that carry past the largest finite value, an alpha one unit
-    // above a power of two and an alpha that rests on the rounding of t_28.
+    // above a power of two, an alpha that rests on the rounding of t_28 and
+    // a diagonal above P_LIMIT in lane 0 alone.
     task automatic run_alpha_ovf();
       int next_entry;
       int after_list;
       int phases;
       int first_block;
       int last_block;
-      int phase_publication [1:7];
-      int phase_flags [1:6];
+      int phase_publication [1:8];
+      int phase_flags [1:7];
       phase_publication[2] = int'(meta_memory[5]);
       phase_publication[3] = int'(meta_memory[8]);
       phase_publication[4] = int'(meta_memory[10]);
       phase_publication[5] = int'(meta_memory[12]);
       phase_publication[6] = int'(meta_memory[14]);
+      phase_publication[7] = int'(meta_memory[16]);
       phase_flags[1] = int'(meta_memory[2]);
       phase_flags[2] = int'(meta_memory[7]);
       phase_flags[3] = int'(meta_memory[9]);
       phase_flags[4] = int'(meta_memory[11]);
       phase_flags[5] = int'(meta_memory[13]);
+      phase_flags[6] = int'(meta_memory[15]);
       phases = 1;
-      while (phases < 6 && phase_publication[phases + 1] != 0)
+      while (phases < 7 && phase_publication[phases + 1] != 0)
         phases = phases + 1;
       phase_publication[phases + 1] = pub_total;
       phase_flags[phases] = int'(meta_memory[3]);

@@ -186,8 +186,8 @@ def render_case(case):
     values = [len(case.blocks), len(case.publications), case.flags_phase1, case.flags_end, case.discards,
               case.phase2_publication, case.event_block]
     if case.phases:
-        lines += ", then for phases 3 to 6: FLAGS at the end of the phase before, first publication (0: none)"
-        for phase in case.phases + [dict(flags=0, publication=0)] * (4 - len(case.phases)):
+        lines += ", then for phases 3 to 7: FLAGS at the end of the phase before, first publication (0: none)"
+        for phase in case.phases + [dict(flags=0, publication=0)] * (5 - len(case.phases)):
             values += [phase["flags"], phase["publication"]]
     put("meta.hex", [f"// sequence: {case.sequence}", lines] + [f"{value:02X}" for value in values])
     return files
@@ -316,7 +316,9 @@ def alpha_ovf():
                 "list, block 5 of one update whose pass-2 sums on the diagonal carry past the largest "
                 "finite value in lane 1 only; phase 5: the same with the fifth list, block 6 of one update "
                 "whose alpha is 2^-63 (1 + 2^-15); phase 6: the same with the sixth list, block 7 of one "
-                "update whose alpha is t_24 + t_28, with t_28 60 units of 2^-30 below a rounding step",
+                "update whose alpha is t_24 + t_28, with t_28 60 units of 2^-30 below a rounding step; "
+                "phase 7: the same with the seventh list, block 8, the samples of block 5 with two updates, "
+                "whose second update finds P's diagonal above P_LIMIT in lane 0 only",
                 seed=108, regs=regs)
     for send_after in (0, 0):
         records = case.block(send_after, rms=0.1, peak=0.3)
@@ -352,8 +354,14 @@ def alpha_ovf():
     case.next_phase(cancel, ["lambda_", "lambda_inv", "delta_inv", "taps"])
     records = case.given_block(len(case.publications) - 1, *cancel_block(), registers=cancel)
     assert f24.encode(records[0].alpha)[0] == CANCEL_ALPHA
+    assert case.model.flags == 0
+
+    lane = cancel.with_values(**LANE_LIMIT_REGISTERS)
+    case.next_phase(lane, ["update_count", "lambda_", "lambda_inv", "delta_inv", "p_limit", "taps"])
+    records = case.given_block(len(case.publications) - 1, *carry_block(), registers=lane)
+    assert [record.limited for record in records] == [False, True]
     case.flags_end = case.model.flags
-    assert case.flags_end == 0
+    assert case.flags_end == dm.FLAG_P_LIMIT
     return case
 
 
@@ -461,6 +469,18 @@ CANCEL_REGISTERS = dict(lambda_=0xC0A4CE, lambda_inv=f24.ONE, delta_inv=f24.ONE,
 
 def cancel_block():
     return single_sample(18, (32048, 0), (-32768, -32768))
+
+
+# Samples of the carry block, two updates from INIT with P = I, and P_LIMIT
+# 1.0. The first update runs with the case's lambda, because the diagonal is
+# not above the limit. Orders 1 and 2 are zero in it, so rows 0 to 7 keep
+# LAMBDA_INV P_ii = 1 + 2^-15, while every other row loses h |pi_i|^2. With
+# LAMBDA at 2^-40, alpha is about the sum of |u_i|^2, and even order 8, the
+# smallest, loses more than half a unit in the last place and ends at 1.0 or
+# below. The second update therefore finds the diagonal above P_LIMIT in
+# rows 0 to 7 of lane 0 and in no row of lane 1, and sets the P_LIMIT flag.
+LANE_LIMIT_REGISTERS = dict(update_count=2, lambda_=f24.encode(2.0 ** -40)[0], lambda_inv=0x3F8001,
+                            delta_inv=f24.ONE, p_limit=f24.ONE, taps=(0x7FFF,) * 8)
 
 
 def limits():

@@ -799,3 +799,21 @@ def test_alpha_ovf_cancel_block():
     assert significand & 3 == 2 and (significand >> 9) & 1
     t_up = f24.fields(t[28])[2] + 1 | (t[28] & ~0x7FFF)
     assert f24.fadd(t[24], t_up)[0] == mc.CANCEL_ALPHA + 1
+
+
+def test_alpha_ovf_lane_limit_block():
+    """Phase 7 of alpha_ovf: after the first update only rows 0 to 7, all in
+    lane 0, lie above P_LIMIT."""
+    import make_cases as mc
+    (x_i, x_q), (y_i, y_q) = mc.carry_block()
+    base = mc.base_registers()
+    regs = base.with_values(**mc.LANE_LIMIT_REGISTERS)
+    model = dm.Dpd(trace=True)
+    model.init(regs.delta_inv)
+    model.run_block(x_i, x_q, y_i, y_q, model.wcap_words(0), regs.taps, regs, stop_after=1)
+    diagonal = np.diag(model.p_re)
+    limit = f24.decode(regs.p_limit)
+    lane0 = [i for i in range(dm.SIZE) if ((i >> 3) if i < 16 else (i >> 2)) & 1 == 0]
+    assert [i for i in range(dm.SIZE) if diagonal[i] > limit] == list(range(8))
+    assert set(range(8)) <= set(lane0)
+    assert not model.records[0].limited
