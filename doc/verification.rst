@@ -55,7 +55,10 @@ obs_in_* with obs_in_tag = CHAIN, both with valid high for 256 cycles.
 
 The runs are listed in the table below. Every run starts from both resets,
 applies regs.hex, writes INIT and RUN, and compares publication 0 (INIT's set,
-which the specification makes a publication) before any block.
+which the specification makes a publication) before any block. No window may
+open before INIT's coef_last, so in every run but commands the bench offers
+reference samples in every cycle from INIT's load to its first published word,
+and WINDOW_DISCARDS must then read as it did before INIT.
 
 =============  ==========================================================================
 Run            Purpose and expected outcome
@@ -79,11 +82,14 @@ core_reset     After three CONTROL writes (odd apply count), core_rst_n is pulse
                still answers, obs_out forwards a sample offered in the first cycle
                after the reset. INIT and RUN are written again and a second phase of
                blocks is compared (its first publication is INIT's). A second core
-               reset comes while back-to-back frames hold the reload off, INIT is
-               written at once, and FLAGS must stay zero because the reload carries
-               no command. The first block after it has one update, and UPDATE_CYCLES
-               must then read zero, since the reset cleared it and one update gives no
-               two update starts.
+               reset comes while back-to-back frames hold the reload off. INIT is
+               written at once, followed by ALIGN_DELAY 100 and UPDATE_COUNT 1 with
+               no CONTROL write, so that only the reload can bring them to the core.
+               FLAGS must stay zero because the reload carries no command. The first
+               block after it is captured before RUN at ALIGN_DELAY 100, and
+               WINDOW_DISCARDS must read zero after it. It has one update, and
+               UPDATE_CYCLES must then read zero, since the reset cleared it and one
+               update gives no two update starts.
 ring_reset     ring_rst_n is pulsed in mid-frame while blocks run. Publications go on
                unchanged and are all compared, registers read back their defaults,
                a frame in the first cycle after the reset is accepted, and a short
@@ -108,7 +114,12 @@ alpha_ovf      Phase 1: LAMBDA = -1.0 makes alpha negative, every update is skip
                one update whose t_0 rounds up only through its sticky bit, with w_0
                near 3.5 so that alpha's last bit reaches the words. Phase 4: one update
                whose pass-2 diagonal sums carry past the largest finite value in lane
-               1 alone, and FLAGS must read OVERFLOW.
+               1 alone, and FLAGS must read OVERFLOW. Phase 5: one update whose alpha
+               is 2^-63 (1 + 2^-15), exponent field 64 and fraction 1, and w_0 = 3
+               exactly. Phase 6: one update in which LAMBDA cancels rows 0 to 23, so
+               that alpha = t_24 + t_28, with t_28 60 units of 2^-30 below its
+               rounding step. Phase 7: two updates, of which the second finds P's
+               diagonal above P_LIMIT in lane 0 alone, and FLAGS must read P_LIMIT.
 limits         Blocks 0 and 1 at ALIGN_DELAY 1023 and UPDATE_COUNT 1, block 2 at
                ALIGN_DELAY 0 and UPDATE_COUNT 255 (taken as 238), sent one at a time.
                LAMBDA is 2^-114, LAMBDA_INV 1.0, DELTA_INV 2^-110 and every tap
@@ -146,7 +157,10 @@ on seven blocks.
 =============
 
 Each reset is applied alone, in mid-traffic, and an access is made in the
-first cycle after it ends (core_reset and ring_reset above). The four-state
+first cycle after it ends (core_reset and ring_reset above). After the second
+core reset of core_reset, the register values that the next block needs are
+written behind INIT with no CONTROL write, so they reach the core only through
+the reload that the specification, section 3.3, requires. The four-state
 reset simulation and the scan shift simulation are separate scripts, run on
 the netlist.
 
@@ -538,27 +552,105 @@ Number  Mutant                                 Caught by
 The arguments for 0, 14, 21, 29 and 102 are reasoning only. The sign-off's
 own proof leaves all five undecided, and they survive the draw.
 
+A third draw (``--seed 2``) was run as a probe after the second table's
+checks. It caught 23 of 30 over all modules, under the bar, and 15 of 20 in
+control logic. Its twelve survivors are listed in the table below with the
+run that now catches each, or with the reason why no run can. Each new check
+was seen to fail in the draw's own mutated build, rebuilt with this bench,
+with only its mutant on, and every run passes with none.
+
+======  =====================================  ===========================================================
+Number  Mutant                                 Caught by
+======  =====================================  ===========================================================
+5       dpd_fmul line 138: bit 0 of the        None, and the mutant is equivalent. The constant belongs to
+        constant of the step-2 exponent        the exponent of step 2, which is selected only for a
+        inverted (u_gain.u_mul0_im)            significand product that rounds up to 4, as for survivor 29
+                                               of the second table.
+8       dpd_frecip line 30: a[21] inverted in  alpha_ovf, phase 5. alpha has exponent field 64, which the
+        the zero test of the reciprocal        mutant takes for zero, so g is the largest finite value and
+                                               word 0 of publication 11 saturates (0x1FFFF for 0x18000).
+11      dpd_capture line 302: xr_bank stuck    None. Bank 1 then also takes a read whenever the basis
+        at 1 in bank 1's read select           generator reads bank 0. A capture write to bank 1 in the
+                                               same cycle keeps its priority, and a read changes no word.
+                                               While the generator reads bank 0, nothing takes bank 1's
+                                               read data. The generator reads one bank for its whole
+                                               basis phase, and the engine's y loads come only in the
+                                               engine phase, which never overlaps a basis phase.
+19      dpd_sync_2ff line 13: the ring side's  core_reset. The ring side never sees core ready low, so it
+        core ready level stuck at 1            keeps its reload marked as taken and no reload follows the
+                                               second core reset. Block 2 is captured at ALIGN_DELAY 37
+                                               instead of 100 and discarded, and WINDOW_DISCARDS reads 3.
+26      dpd_lane line 436: lane 0's P_LIMIT    alpha_ovf, phase 7. The inverted value also feeds the
+        decision inverted where it is read     register, so lane 0's decision alternates in every cycle of
+                                               an update. Where it is sampled it reads 0, as the correct
+                                               one does, unless lane 0's diagonal passes P_LIMIT, and in
+                                               plimit lane 1's diagonal passes it too. In phase 7 only rows
+                                               0 to 7 pass it, the second update runs with the case's
+                                               lambda instead of 1, and publication 15 differs.
+29      dpd_frecip line 31: a[0] left out of   alpha_ovf, phase 5. alpha's fraction is 1, which the mutant
+        the power-of-two test                  takes for a power of two, so g = 2^63 and word 0 of
+                                               publication 11 reads 0x18002 instead of 0x18000.
+32      dpd_fmul line 47: bit 10 of the first  alpha_ovf, phase 6. This multiplier forms t_28 = u_28^2,
+        Booth row's magnitude stuck at 0       whose first Booth row holds 2^10 and whose product lies 60
+        (u_gain.u_mul1_re)                     units of 2^-30 below its rounding step. t_28 rounds up,
+                                               alpha moves by one unit in the last place, and all eight
+                                               nonzero words of publication 13 differ.
+90      cap_enable stuck at 1                  Every run but commands. A window opens on the reference
+                                               samples offered during INIT, the observation noise or
+                                               INIT's publication discards it, and WINDOW_DISCARDS reads 1
+                                               to 244 after INIT instead of 0.
+92      wcap_slot loaded in every cycle        None. The slot number comes from a sequencer register that
+                                               changes only in a core reset and in the edge in which
+                                               blk_start rises, and the engine loads it at the next edge
+                                               either way. The engine reads wcap_slot only in updates,
+                                               which follow that load.
+95      br_addr loaded in every cycle, not     None. The basis banks take br_addr only with br_en, which is
+        only while load_active                 registered in the same edge from load_go or load_active, so
+                                               the extra addresses reach no memory and no load.
+103     done of the reciprocal inverted        None. g then loads the reciprocal's held result in every
+                                               cycle but one and takes the new value one cycle later, in
+                                               cycle 32 of the turnaround instead of 31. h is formed from
+                                               the held result directly, and the step c, the first use of
+                                               g, comes after the a priori error, more than 60 cycles
+                                               later.
+112     'phase == PHASE_ENGINE' stuck at 1 in  None. blk_done pulses only at a block's coef_last or at a
+        block_end                              STOP at the end of the prefill, both in the engine phase,
+                                               and block_end ends that phase in the same edge.
+======  =====================================  ===========================================================
+
+The arguments for 5, 11, 92, 95, 103 and 112 are reasoning only.
+
 The draws are compared in the table below, all run with the sign-off mutant
 check on the same RTL. The columns give the figures before any of the checks
-above, after those of the first table, and after those of the second. The
-second draw was not run before the first table's checks.
+above and after those of each table. The second draw was not run before the
+first table's checks, and the third not before the second table's.
 
-=========================================  ==========  ==============  ===============
-Draw                                       Before      After first     After second
-=========================================  ==========  ==============  ===============
-Default seed, all modules (bar 26)         26 of 30    29 of 30        29 of 30
-Default seed, control logic (bar 14)       18 of 20    19 of 20        19 of 20
-``--seed 1``, all modules (bar 26)         not run     24 of 30        26 of 30
-``--seed 1``, control logic (bar 14)       not run     17 of 20        19 of 20
-Twelve runs on the RTL                     29.4 s      29.6 s          30.4 s
-=========================================  ==========  ==============  ===============
+=========================================  ==========  ==========  ==========  ==========
+Draw                                       Before      After       After       After
+                                                       first       second      third
+=========================================  ==========  ==========  ==========  ==========
+Default seed, all modules (bar 26)         26 of 30    29 of 30    29 of 30    29 of 30
+Default seed, control logic (bar 14)       18 of 20    19 of 20    19 of 20    19 of 20
+``--seed 1``, all modules (bar 26)         not run     24 of 30    26 of 30    26 of 30
+``--seed 1``, control logic (bar 14)       not run     17 of 20    19 of 20    19 of 20
+``--seed 2``, all modules (bar 26)         not run     not run     23 of 30    28 of 30
+``--seed 2``, control logic (bar 14)       not run     not run     15 of 20    16 of 20
+Twelve runs on the RTL                     29.4 s      29.6 s      30.4 s      30.6 s
+=========================================  ==========  ==========  ==========  ==========
 
-After the second table's checks the default draw caught 29 of 30 (27 by a
+After the third table's checks the default draw caught 29 of 30 (27 by a
 failing run, 2 by a run that hung), with 1 proved equivalent, and 19 of 20 in
 control logic. Its two survivors are the two of the first table that no
 output can show, and the sign-off's own proof leaves them undecided. The
-second draw caught 26 of 30 (24 by a failing run, 2 by
-a run that hung), with 3 proved equivalent and 1 set aside, and 19 of 20 in
-control logic. Its survivors are the five without a run in the second table.
-The run time is the sum of the twelve runs' wall times in the sign-off bench
-check, and it moves by a few seconds with the load of the machine.
+second draw caught 26 of 30 (24 by a failing run, 2 by a run that hung), with
+3 proved equivalent and 1 set aside, and 19 of 20 in control logic. Its
+survivors are the five without a run in the second table. The third draw
+caught 28 of 30 (26 by a failing run, 2 by a run that hung), with 1 proved
+equivalent and 2 set aside, and 16 of 20 in control logic, with 3 proved
+equivalent and 1 set aside. Its survivors are the six without a run in the
+third table: 5 and 11 over all modules, and 92, 95, 103 and 112 in control
+logic. The run time is the sum of the twelve runs' wall times in the
+sign-off bench check, and it moves with the load of the machine. After the
+third table's checks it read 30.6 s in a bench check run alone, and 39.7 s
+in the bench check of a lock, design, bench and coverage run, in which the
+workload run alone took 20.4 s instead of 14.1 s.
