@@ -132,7 +132,7 @@ module tb_boninite_dpd;
   logic [35:0] coef_memory   [0:32*MAX_PUBS-1];
   logic [39:0] blocks_memory [0:MAX_BLOCKS-1];
   logic [15:0] regs_memory   [0:MAX_REGS-1];
-  logic [31:0] meta_memory   [0:15];
+  logic [31:0] meta_memory   [0:31];
 
   int block_total = 0;
   int pub_total = 0;
@@ -366,6 +366,7 @@ module tb_boninite_dpd;
   int          stream_tag_fault_from = -1;
   logic [2:0]  stream_fault_tag = 3'd0;
   int          stream_valid_drop_at = -1;
+  bit          ref_flood = 1'b0;
   longint      window_first_edge = 0;
   longint      window_last_edge = 0;
 
@@ -405,7 +406,10 @@ module tb_boninite_dpd;
         stream_busy = 1'b0;
       end
     end else begin
-      ref_valid <= 1'b0;
+      // Reference samples offered during INIT end with its first word
+      if (ref_flood && coef_valid === 1'b1)
+        ref_flood = 1'b0;
+      ref_valid <= ref_flood;
       ref_i <= noise[31:16];
       ref_q <= noise[15:0];
       if (obs_probe_request) begin
@@ -1026,15 +1030,25 @@ module tb_boninite_dpd;
       end
     endtask
 
+    // No window opens before INIT's coef_last, so reference samples offered
+    // in every cycle from INIT's load to its publication leave
+    // WINDOW_DISCARDS and the banks as they were.
     task automatic initialize();
-      int target;
+      int         target;
+      logic [7:0] discards;
       target = pub_count + 1;
       pub_forbidden = 1'b0;
+      settle();
+      read_register(REG_WINDOW_DISCARDS, discards);
       write_control(CMD_INIT);
       init_count = init_count + 1;
+      wait_apply();
+      ref_flood = 1'b1;
       wait_publications(target, 20000, "INIT");
+      expect_true("reference samples offered during INIT still on at its publication", !ref_flood);
       settle();
       wait_register(REG_STATUS, 8'hFF, STATUS_INITIALIZED, 8, "STATUS after INIT");
+      check_register(REG_WINDOW_DISCARDS, discards, "WINDOW_DISCARDS after reference samples offered during INIT");
     endtask
 
     // BLOCK_ACTIVE is left out, because a full bank starts at once.
@@ -1165,13 +1179,23 @@ module tb_boninite_dpd;
     endtask
 
     // A second core reset with the ring busy, and INIT written before the
-    // reload. Frames one idle cycle apart hold the reload back, so it
-    // toggles apply four ring cycles after the INIT frame, while INIT is
-    // pending. The reload carries no command, so nothing is refused.
-    task automatic core_reset_then_init();
-      longint first_edge;
-      int     target;
+    // reload. Frames one idle cycle apart hold the reload back. The writes
+    // of ALIGN_DELAY and UPDATE_COUNT for the next block follow INIT with
+    // no CONTROL write, so only the reload brings them to the core. It
+    // toggles apply four ring cycles after the last of them, while INIT is
+    // pending, and carries no command, so nothing is refused.
+    task automatic core_reset_then_init(input int block);
+      longint     first_edge;
+      int         target;
+      logic [7:0] reload_address [3];
+      logic [7:0] reload_data [3];
       target = pub_count + 1;
+      reload_address[0] = REG_ALIGN_LOW;
+      reload_address[1] = REG_ALIGN_HIGH;
+      reload_address[2] = REG_UPDATE_COUNT;
+      reload_data[0] = 8'(block_align(block));
+      reload_data[1] = 8'(block_align(block) >> 8);
+      reload_data[2] = 8'(block_count(block));
       $display("NOTE %s [%s] second core reset at core edge %0d, ring busy", now_text(), test_name, core_edge);
       ring_lock();
       fork
@@ -1187,6 +1211,10 @@ module tb_boninite_dpd;
       pubs_before_core_reset = pub_count;
       pub_forbidden = 1'b0;
       ring_send_unlocked({40'd0, CMD_INIT, REG_CONTROL, 8'h00}, 3, first_edge);
+      for (int k = 0; k < 3; k++) begin
+        ring_send_unlocked({40'd0, reload_data[k], reload_address[k], 8'h00}, 3, first_edge);
+        ring_registers[reload_address[k]] = reload_data[k] & register_mask(reload_address[k]);
+      end
       ring_unlock();
 
       // The INIT write and the reload each flip apply, so its parity stays.
@@ -1239,14 +1267,21 @@ module tb_boninite_dpd;
       expect_true("the sample offered in the first cycle after the core reset was not checked", obs_probe_seen);
       check_register_map("after the core reset", 1'b1, 8'h00);
 
-      // Phase two from INIT
+      // Phase two from INIT. The first block is captured before RUN, at the
+      // ALIGN_DELAY that only the reload brought.
       expect_equal("publication of INIT in phase two", pub_count, meta_memory[5]);
-      core_reset_then_init();
+      expect_true($sformatf("block %0d configures itself, so the reload is not needed", phase_two),
+                  !block_configures(phase_two));
+      core_reset_then_init(phase_two);
+      run_blocks(phase_two, phase_two);
+      settle();
+      check_register(REG_WINDOW_DISCARDS, 8'h00, $sformatf("WINDOW_DISCARDS after block %0d, sent at the reloaded ALIGN_DELAY", phase_two));
+      if (error_count != 0)
+        finish_run();
       run_command();
 
       // The core reset cleared UPDATE_CYCLES, and a block of one update has
       // no two update starts, so the register must still read zero.
-      run_blocks(phase_two, phase_two);
       wait_publications(block_send_after(phase_two) + 2, block_timeout(238) * 2,
                         $sformatf("block %0d", phase_two));
       settle();
@@ -1551,24 +1586,32 @@ module tb_boninite_dpd;
     endtask
 
     // Phases of one case, each after CLEAR, STOP, its register list and
-    // INIT: skipped updates, saturation, a rounding decided by a sticky bit
-    // and sums that carry past the largest finite value.
+    // INIT: skipped updates, saturation, a rounding decided by a sticky bit,
+    // sums that carry past the largest finite value, an alpha one unit
+    // above a power of two, an alpha that rests on the rounding of t_28 and
+    // a diagonal above P_LIMIT in lane 0 alone.
     task automatic run_alpha_ovf();
       int next_entry;
       int after_list;
       int phases;
       int first_block;
       int last_block;
-      int phase_publication [1:5];
-      int phase_flags [1:4];
+      int phase_publication [1:8];
+      int phase_flags [1:7];
       phase_publication[2] = int'(meta_memory[5]);
       phase_publication[3] = int'(meta_memory[8]);
       phase_publication[4] = int'(meta_memory[10]);
+      phase_publication[5] = int'(meta_memory[12]);
+      phase_publication[6] = int'(meta_memory[14]);
+      phase_publication[7] = int'(meta_memory[16]);
       phase_flags[1] = int'(meta_memory[2]);
       phase_flags[2] = int'(meta_memory[7]);
       phase_flags[3] = int'(meta_memory[9]);
+      phase_flags[4] = int'(meta_memory[11]);
+      phase_flags[5] = int'(meta_memory[13]);
+      phase_flags[6] = int'(meta_memory[15]);
       phases = 1;
-      while (phases < 4 && phase_publication[phases + 1] != 0)
+      while (phases < 7 && phase_publication[phases + 1] != 0)
         phases = phases + 1;
       phase_publication[phases + 1] = pub_total;
       phase_flags[phases] = int'(meta_memory[3]);

@@ -186,8 +186,8 @@ def render_case(case):
     values = [len(case.blocks), len(case.publications), case.flags_phase1, case.flags_end, case.discards,
               case.phase2_publication, case.event_block]
     if case.phases:
-        lines += ", then for phases 3 and 4: FLAGS at the end of the phase before, first publication (0: none)"
-        for phase in case.phases + [dict(flags=0, publication=0)] * (2 - len(case.phases)):
+        lines += ", then for phases 3 to 7: FLAGS at the end of the phase before, first publication (0: none)"
+        for phase in case.phases + [dict(flags=0, publication=0)] * (5 - len(case.phases)):
             values += [phase["flags"], phase["publication"]]
     put("meta.hex", [f"// sequence: {case.sequence}", lines] + [f"{value:02X}" for value in values])
     return files
@@ -245,12 +245,16 @@ def midwrite():
     return case
 
 
+RELOAD_ALIGN = 100
+
+
 def core_reset():
     regs = base_registers(update_count=4)
     case = Case("core_reset", "phase 1: blocks 0 and 1 pipelined, block 1 written with flags bit 0 (third "
-                "CONTROL write); core reset during block 1, which is never published; phase 2: INIT "
-                "(publication 2) and RUN, block 2 written with UPDATE_COUNT 1, then block 3 written with "
-                "UPDATE_COUNT 4 once publication 3 has ended",
+                "CONTROL write); core reset during block 1, which is never published; phase 2: a second "
+                "core reset, INIT (publication 2), ALIGN_DELAY 100 and UPDATE_COUNT 1 written after it "
+                "and brought to the core by the reload alone, block 2 sent before RUN, then block 3 "
+                "written with ALIGN_DELAY 37 and UPDATE_COUNT 4 once publication 3 has ended",
                 seed=104, regs=regs, event_block=1, phase2_publication=2)
     case.block(0)
     case.unpublished_block(0, write=True)
@@ -258,7 +262,7 @@ def core_reset():
 
     case.model.reset()
     case.model.init(regs.delta_inv)
-    case.block(2, registers=regs.with_values(update_count=1), write=True)
+    case.block(2, registers=regs.with_values(update_count=1, align_delay=RELOAD_ALIGN))
     case.block(3, write=True)
     case.flags_end = case.model.flags
     return case
@@ -310,7 +314,11 @@ def alpha_ovf():
                 "pipelined with DELTA_INV 2^120; phase 3: the same with the third list, block 4 of one "
                 "update whose t_0 is rounded up by its sticky bit alone; phase 4: the same with the fourth "
                 "list, block 5 of one update whose pass-2 sums on the diagonal carry past the largest "
-                "finite value in lane 1 only",
+                "finite value in lane 1 only; phase 5: the same with the fifth list, block 6 of one update "
+                "whose alpha is 2^-63 (1 + 2^-15); phase 6: the same with the sixth list, block 7 of one "
+                "update whose alpha is t_24 + t_28, with t_28 60 units of 2^-30 below a rounding step; "
+                "phase 7: the same with the seventh list, block 8, the samples of block 5 with two updates, "
+                "whose second update finds P's diagonal above P_LIMIT in lane 0 only",
                 seed=108, regs=regs)
     for send_after in (0, 0):
         records = case.block(send_after, rms=0.1, peak=0.3)
@@ -333,8 +341,27 @@ def alpha_ovf():
     carry = sticky.with_values(**CARRY_REGISTERS)
     case.next_phase(carry, ["lambda_", "lambda_inv", "delta_inv", "taps"])
     case.given_block(len(case.publications) - 1, *carry_block(), registers=carry)
+    assert case.model.flags == dm.FLAG_OVERFLOW
+
+    recip = carry.with_values(**RECIP_REGISTERS)
+    case.next_phase(recip, ["lambda_", "lambda_inv", "delta_inv", "taps"])
+    records = case.given_block(len(case.publications) - 1, *recip_block(), registers=recip)
+    assert f24.encode(records[0].alpha)[0] == RECIP_ALPHA
+    assert case.publications[-1][0][0] == 3 * 2 ** 15
+    assert case.model.flags == 0
+
+    cancel = recip.with_values(**CANCEL_REGISTERS)
+    case.next_phase(cancel, ["lambda_", "lambda_inv", "delta_inv", "taps"])
+    records = case.given_block(len(case.publications) - 1, *cancel_block(), registers=cancel)
+    assert f24.encode(records[0].alpha)[0] == CANCEL_ALPHA
+    assert case.model.flags == 0
+
+    lane = cancel.with_values(**LANE_LIMIT_REGISTERS)
+    case.next_phase(lane, ["update_count", "lambda_", "lambda_inv", "delta_inv", "p_limit", "taps"])
+    records = case.given_block(len(case.publications) - 1, *carry_block(), registers=lane)
+    assert [record.limited for record in records] == [False, True]
     case.flags_end = case.model.flags
-    assert case.flags_end == dm.FLAG_OVERFLOW
+    assert case.flags_end == dm.FLAG_P_LIMIT
     return case
 
 
@@ -404,6 +431,56 @@ def carry_block():
     x_i[3:10] = (-3 * a, 2 * a, 2 * a, 2 * a, -a, -a, -a)
     zero = np.zeros(dm.BLOCK, dtype=np.int64)
     return (x_i, zero), (zero, zero)
+
+
+# Block of one update from INIT whose alpha, 2^-63 (1 + 2^-15), has exponent
+# field 64, one bit from zero, and fraction 1, one bit from a power of two.
+# TAP0 = 0x7FFF and x(18) = (1, 0) make u_0 = 2^-15 the only nonzero
+# regressor value, so t_0 = DELTA_INV 2^-30 exactly and LAMBDA = 2^-114 is
+# lost in alpha's rounding. g = 1/alpha rounds to 2^63 (1 - 2^-15), and
+# y(18) = (-1, 0) gives e = (2, 0) / 2^15, so the step pi_0 c =
+# 2 (1 + 2^-15) g 2^-63 rounds to exactly 2 and w_0 = 3. A reciprocal that
+# took alpha for a power of two would give 2^63 and w_0 = 3 + 2^-14, two
+# Q3.15 units more. One that took it for zero would give the largest finite
+# value, and w_0 would saturate.
+RECIP_ALPHA = 0x200001
+RECIP_REGISTERS = dict(lambda_=f24.encode(2.0 ** -114)[0], lambda_inv=f24.ONE,
+                       delta_inv=f24.encode(2.0 ** -33 * (1 + 2.0 ** -15))[0], taps=(0x7FFF, 0, 0, 0, 0, 0, 0, 0))
+
+
+def recip_block():
+    return single_sample(18, (1, 0), (-1, 0))
+
+
+# Block of one update from INIT with P = I whose alpha comes from rows 24 and
+# 28 alone. x(18) = (32048, 0) and TAP0 = 0x7FFF make u real and nonzero in
+# tap 0 of every order, from 32047 units in order 1 to 27431 in order 8
+# (row 28), and LAMBDA is the negated sum r of rows 0 to 23, so r + lambda is
+# zero and alpha = t_24 + t_28. The significand product of t_28 = u_28^2 lies
+# 60 units of 2^-30 below its rounding step, and its first radix-4 Booth row
+# (digit -2) holds 2^10 there, so a multiplier that lost that bit would round
+# t_28 up and move alpha by one unit in the last place. y(18) = (-32768,
+# -32768) gives e close to (2, 1), so the step of each of the eight published
+# words is above one, where a unit in the last place of g reaches the word.
+CANCEL_ALPHA = 0x3FB779
+CANCEL_REGISTERS = dict(lambda_=0xC0A4CE, lambda_inv=f24.ONE, delta_inv=f24.ONE,
+                        taps=(0x7FFF, 0, 0, 0, 0, 0, 0, 0))
+
+
+def cancel_block():
+    return single_sample(18, (32048, 0), (-32768, -32768))
+
+
+# Samples of the carry block, two updates from INIT with P = I, and P_LIMIT
+# 1.0. The first update runs with the case's lambda, because the diagonal is
+# not above the limit. Orders 1 and 2 are zero in it, so rows 0 to 7 keep
+# LAMBDA_INV P_ii = 1 + 2^-15, while every other row loses h |pi_i|^2. With
+# LAMBDA at 2^-40, alpha is about the sum of |u_i|^2, and even order 8, the
+# smallest, loses more than half a unit in the last place and ends at 1.0 or
+# below. The second update therefore finds the diagonal above P_LIMIT in
+# rows 0 to 7 of lane 0 and in no row of lane 1, and sets the P_LIMIT flag.
+LANE_LIMIT_REGISTERS = dict(update_count=2, lambda_=f24.encode(2.0 ** -40)[0], lambda_inv=0x3F8001,
+                            delta_inv=f24.ONE, p_limit=f24.ONE, taps=(0x7FFF,) * 8)
 
 
 def limits():

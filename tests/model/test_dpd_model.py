@@ -739,3 +739,81 @@ def test_alpha_ovf_carry_block():
             assert 1 <= share < 2
         else:
             assert share < Fraction(1, 2)
+
+
+def test_alpha_ovf_recip_block():
+    """Phase 5 of alpha_ovf: alpha has exponent field 64 and fraction 1, and
+    a reciprocal of 2^63 instead of the rounded 2^63 (1 - 2^-15) moves w_0 by
+    two Q3.15 units."""
+    import make_cases as mc
+    (x_i, x_q), (y_i, y_q) = mc.recip_block()
+    regs = mc.RECIP_REGISTERS
+    phi_i, phi_q = dm.basis(x_i, x_q, regs["taps"])
+    u_re, u_im = dm.regressor(phi_i, phi_q, dm.FIRST_SAMPLE)
+    assert list(np.nonzero(u_re)[0]) == [0] and not u_im.any() and u_re[0] == 2.0 ** -15
+    e = f24.encode((phi_i[0][dm.FIRST_SAMPLE] - y_i[dm.FIRST_SAMPLE]) / 2 ** 15)[0]
+    assert f24.decode(e) == 2.0 ** -14
+
+    pi = f24.fmul(regs["delta_inv"], f24.encode(u_re[0])[0])[0]
+    t = f24.fmul(f24.encode(u_re[0])[0], pi)[0]
+    alpha = f24.fadd(f24.fadd(t, regs["lambda_"])[0], 0)[0]
+    assert alpha == mc.RECIP_ALPHA and alpha >> 15 == 64 and alpha & 0x7FFF == 1
+
+    def first_word(g):
+        c = f24.fmul(g, e)[0]
+        w = f24.fadd(f24.ONE, f24.fmul(pi, c)[0])[0]
+        return round(f24.decode(w) * 2 ** 15)
+
+    assert f24.frecip(alpha)[0] == f24.encode(2.0 ** 63 * (1 - 2.0 ** -15))[0]
+    assert first_word(f24.frecip(alpha)[0]) == 3 * 2 ** 15
+    assert first_word(f24.encode(2.0 ** 63)[0]) == 3 * 2 ** 15 + 2
+
+    coef = np.array(read_hex("alpha_ovf", "coef.hex")).reshape(-1, 32)
+    meta = read_hex("alpha_ovf", "meta.hex")
+    assert int(coef[meta[12] + 1, 0]) & 0x3FFFF == 3 * 2 ** 15
+
+
+def test_alpha_ovf_cancel_block():
+    """Phase 6 of alpha_ovf: lambda cancels rows 0 to 23, and t_28 lies 60
+    units of 2^-30 below its rounding step, where the first Booth row of
+    u_28 u_28 (digit -2) holds 2^10."""
+    import make_cases as mc
+    (x_i, x_q), _ = mc.cancel_block()
+    regs = mc.CANCEL_REGISTERS
+    phi_i, phi_q = dm.basis(x_i, x_q, regs["taps"])
+    u_re, u_im = dm.regressor(phi_i, phi_q, dm.FIRST_SAMPLE)
+    assert list(np.nonzero(u_re)[0]) == list(range(0, dm.SIZE, dm.TAPS)) and not u_im.any()
+    assert u_re[28] == 27431 / 2 ** 15
+
+    u = [f24.encode(value)[0] for value in u_re]
+    t = [f24.fmul(value, value)[0] for value in u]
+    r = 0
+    for i in range(24):
+        r = f24.fadd(r, t[i])[0]
+    assert f24.fadd(r, regs["lambda_"])[0] == 0
+    assert f24.fadd(t[24], t[28])[0] == mc.CANCEL_ALPHA
+
+    significand = (1 << 15) | f24.fields(u[28])[2]
+    product = significand * significand
+    assert product >> 31 == 1 and (1 << 15) - (product & 0xFFFF) == 60
+    assert significand & 3 == 2 and (significand >> 9) & 1
+    t_up = f24.fields(t[28])[2] + 1 | (t[28] & ~0x7FFF)
+    assert f24.fadd(t[24], t_up)[0] == mc.CANCEL_ALPHA + 1
+
+
+def test_alpha_ovf_lane_limit_block():
+    """Phase 7 of alpha_ovf: after the first update only rows 0 to 7, all in
+    lane 0, lie above P_LIMIT."""
+    import make_cases as mc
+    (x_i, x_q), (y_i, y_q) = mc.carry_block()
+    base = mc.base_registers()
+    regs = base.with_values(**mc.LANE_LIMIT_REGISTERS)
+    model = dm.Dpd(trace=True)
+    model.init(regs.delta_inv)
+    model.run_block(x_i, x_q, y_i, y_q, model.wcap_words(0), regs.taps, regs, stop_after=1)
+    diagonal = np.diag(model.p_re)
+    limit = f24.decode(regs.p_limit)
+    lane0 = [i for i in range(dm.SIZE) if ((i >> 3) if i < 16 else (i >> 2)) & 1 == 0]
+    assert [i for i in range(dm.SIZE) if diagonal[i] > limit] == list(range(8))
+    assert set(range(8)) <= set(lane0)
+    assert not model.records[0].limited
