@@ -244,8 +244,29 @@ The control draw passed (17 of 20). The nine survivors are listed in the
 verification plan, section 6, and no run has been written for them yet. The
 row's check, run the same way on run 17's row netlist, failed alike (24 of
 30 over all modules, 17 of 20 in control logic; verification plan, section
-5). The sign-off runs' own draws pass, so the benches' strength rests on
-those draws, which is listed as a weakness.
+5). The sign-off runs' own draws pass, so the benches' strength rested on
+those draws alone.
+
+Both benches then gained checks for these survivors, and a third draw
+(``--seed 2``) was run as a probe and answered the same way. The RTL and the
+netlists stayed as they were. Every new check was seen to fail on its draw's
+mutated build with its mutant on. The draws on the final benches are below
+(verification plan, sections 5 and 6, which give each survivor's catching
+run or the reason why no output can show it).
+
+=====  ======================  ======================  ======================
+Level  Default seed            ``--seed 1``            ``--seed 2``
+=====  ======================  ======================  ======================
+dpd    29 of 30, 19 of 20      26 of 30, 19 of 20      28 of 30, 16 of 20
+row    28 of 30, 20 of 20      29 of 30, 19 of 20      29 of 30, 17 of 20
+=====  ======================  ======================  ======================
+
+The bars are 26 of 30 over all modules and 14 of 20 in control logic. The
+macro's seed-1 draw meets its bar with no margin. The survivors left are
+argued to be unseen at any output, or equivalent, by reasoning that the
+sign-off's own proof left undecided. On run 17's netlists the changed
+benches pass the sign-off's bench, coverage and netlist simulation checks at
+both levels.
 
 Rebuild from a clean clone
 ==========================
