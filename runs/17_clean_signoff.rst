@@ -37,7 +37,7 @@ final  +11.7     0.0       +3.2       130,225
 =====  ========  ========  =========  =======
 
 Both levels passed, and so did every one of the project's own checks. The
-final  lines     of        the        log
+final lines of the log are below.
 
 .. code-block:: text
 
