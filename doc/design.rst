@@ -9,10 +9,12 @@ Boninite-DPD internal structure
 1 Module hierarchy
 ==================
 
-The top module boninite_dpd has the parameter LANES (1 to 3, default 2) and
-instantiates the units below, one module per file under rtl/. Internal resets
-are active high and synchronous (rst for the core domain, ring_rst for the
-ring domain).
+The top module boninite_dpd has the parameter LANES (default 2) and
+instantiates the units below, one module per file under rtl/. Only LANES = 2
+is built, and any other value stops elaboration with an error, because the
+update engine's stream, schedule and matrix layout are written for two lanes.
+Internal resets are active high and synchronous (rst for the core domain,
+ring_rst for the ring domain).
 
 The instances are listed in the table below.
 

@@ -42,6 +42,12 @@ module boninite_dpd #(
   input  logic        test_mode
 );
 
+  // The engine's stream, schedule and matrix layout are built for two lanes
+  // only, so another count stops elaboration instead of building two.
+  if (LANES != 2) begin : g_lanes_check
+    $error("boninite_dpd: LANES = %0d is not built; only LANES = 2 is", LANES);
+  end
+
   // Scan chains are stitched after synthesis
   assign scan_out = 8'd0;
 
