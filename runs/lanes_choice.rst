@@ -29,11 +29,14 @@ LANES    Cells (estimate)  Cycles between update starts    Locked goal (at most 
 LANES stays at 2. No count comes near 50,000: a lane alone holds 8 float
 multipliers and 4 float adders of about 1,200 and 1,000 cells, so one lane is
 about 18,500 cells where the plan estimated 9,500. The rule would pick
-LANES = 1, which misses the specification's locked throughput goal of 1,150
-cycles between update starts by almost a factor of two, for a saving of 16%
-of the cells. That trade is the architects' to make, so it is listed as open
-and no run here tried LANES = 1 or 3. The parameter exists in the RTL, but
-the update engine's stream and matrix layout are written for two lanes.
+LANES = 1 for a saving of about 16% of the cells, but one lane takes about
+2,100 cycles between update starts. The specification's limit of 1,150
+cycles is measured by the bench's workload run whatever LANES is set to, and
+the limits may not be relaxed, so LANES = 1 cannot be signed off. LANES = 3
+is further from 50,000 than LANES = 2, so the rule never picks it. Moving to
+one lane therefore needs a change to the limit or to the rule, which the
+project cannot make, and it is listed as open. No run here tried LANES = 1 or
+3.
 
 3 Area taken out before the decision
 ====================================
@@ -43,3 +46,16 @@ component. One filter now serves I and Q in alternate cycles, and the square
 root and power multiplier are shared the same way. The unit fell to about
 23,000 cells and a block's basis generation from 2,077 to 4,118 cycles, which
 is 1.6% of a block of 238 updates.
+
+4 Guard on the parameter
+========================
+
+The update engine's stream, schedule and matrix layout are written for two
+lanes, and until commit d182a27 a LANES of 1 or 3 still built two lanes with
+no message. The top level now stops elaboration with an error for any value
+other than 2. Yosys with read_slang and Icarus Verilog stop on LANES = 1 and
+LANES = 3. Verilator prints the error as its USERERROR warning, which stops
+it unless warnings are made non-fatal (-Wno-fatal). All three elaborate
+LANES = 2 as before. ``make synth`` on commit d182a27 gives a netlist
+byte-identical to the one that it gives on commit 3f08f7c, whose RTL is the
+frozen RTL of commit dfa1834, so no stage after synthesis changes.
