@@ -19,3 +19,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,note
 17,final,11.7,0.0,3.2,0,0,17379.5,61.6,run 16 rebuilt from synthesis with the same commit: same figures at every stage; full sign-off SIGNOFF PASS (28 checks)
 18,final,11.7,0.0,3.2,0,0,17379.5,61.6,make signoff on a clean clone of commit 474e7e6: same figures as run 17 at every stage and in both sign-off runs; macro SIGNOFF PASS; row fails only on that commit's stale pending row and missing record row
 19,final,11.7,0.0,3.2,0,0,17379.5,61.6,make signoff THREADS=8 on an empty build of commit c014335 with the strengthened benches: same figures as run 17 at every stage; SIGNOFF PASS at both levels (lock compared); own checks and flat timing of the row pass
+20,final,11.7,0.0,3.2,0,0,17379.5,61.6,make signoff THREADS=8 on an empty build of commit d182a27 (lane-count guard; synthesized netlist byte-identical): same figures as run 17 at every stage; SIGNOFF PASS at both levels; DRC also passes with --seed 2 3 and 4 (macro) and --seed 2 (row)
