@@ -116,6 +116,9 @@ early: $(PLACED)
 # Hand-off views and their agreement check
 include flow/views.mk
 
+# Hand-off SDCs, their check, and the hand-off folder
+include flow/handoff.mk
+
 # Project checks on the final macro, and the insertion check's bad input
 own-checks: $(GDS)
 	scripts/own_checks.sh $(BUILD_DIR)
@@ -132,16 +135,23 @@ include flow/row.mk
 # Sign-off of both levels
 # ---------------------------------------------------------------------------
 # From a clean checkout: the macro to GDS and its views, the full sign-off
-# run, the project's own checks, then the row to GDS, its sign-off run and
-# the flat timing of both levels. Every step runs; any failure fails the
-# target at the end.
+# run, the project's own checks, the views check, then the row to GDS, its
+# sign-off run and the flat timing of both levels, then the hand-off SDC
+# check against the macro's sign-off run and the hand-off folder. Every step
+# runs; any failure fails the target at the end. RELEASE=1 applies the
+# sign-off command's release bars at both levels (make signoff RELEASE=1).
+RELEASE      ?=
+SIGNOFF_ARGS  = -j $(THREADS) $(if $(RELEASE),--release)
+
 signoff: $(GDS) views
 	@status=0; \
-	signoff run signoff/dpd.toml -j $(THREADS) || status=1; \
+	signoff run signoff/dpd.toml $(SIGNOFF_ARGS) || status=1; \
 	scripts/own_checks.sh $(BUILD_DIR) || status=1; \
 	$(MAKE) -s check-views || status=1; \
-	{ $(MAKE) -s row-final && signoff run signoff/row.toml -j $(THREADS); } || status=1; \
+	{ $(MAKE) -s row-final && signoff run signoff/row.toml $(SIGNOFF_ARGS); } || status=1; \
 	$(MAKE) -s row-flat || status=1; \
+	$(MAKE) -s check-handoff-sdc || status=1; \
+	$(MAKE) -s handoff || status=1; \
 	exit $$status
 
 clean:

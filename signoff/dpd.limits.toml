@@ -1,7 +1,7 @@
 # Boninite-DPD macro: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 100000                       # twice the planned 50,000 placed cells
+cells = 100000                       # twice the planned 50,000 placed cells; synthesis at LANES = 2 gives about 101,000
 
 [limits]
 ir_drop_pct = 2.0                    # block's share of 3% per rail; the row takes 1.0
@@ -77,7 +77,14 @@ output_pct = [0, 35]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 3
 
-# Throughput at LANES = 2
+# Throughput at LANES = 2, the lane count kept after trial synthesis
 [[goal]]
 figure = "bench_update_cycles"
 max = 1150
+
+# Outline fixed at RTL freeze: 300.672 x 150.336 um, twice as wide as tall
+# at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 45201
+max = 45202
