@@ -6,6 +6,8 @@
 Boninite-DPD internal structure
 =====================================
 
+:Revision: 1.0 (release 1.0)
+
 1 Module hierarchy
 ==================
 

@@ -6,6 +6,8 @@
 Design review findings
 =========================
 
+:Revision: 1.0 (release 1.0)
+
 1 First review
 ==============
 

@@ -6,6 +6,8 @@
 Boninite-DPD floorplan
 =======================
 
+:Revision: 1.0 (release 1.0)
+
 The floorplan places the eight SRAMs upright in columns along the north edge
 and leaves a logic band along the south edge for the port registers, the
 coefficient store and what the columns do not hold. ``flow/scripts/floorplan.tcl``

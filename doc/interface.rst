@@ -6,6 +6,8 @@
 Boninite-DPD interface
 ==============================
 
+:Revision: 1.0 (release 1.0)
+
 This document gives what is seen at the ports and in the registers of one
 Boninite-DPD instance, fully enough to verify from. The function behind it is
 in the Boninite-DPD macro specification.
@@ -221,29 +223,59 @@ The points below concern the chip team.
 * The chip's clock tree must allow for the macro's own insertion. At SS the
   registers' mean clock arrival is 239.0 ps early and 275.5 ps late on
   core_clk, and 168.9 ps and 193.6 ps on ring_clk, counted from the clock
-  pins (run 17, register arrival file of the SS view).
+  pins (run 20, register arrival file of the SS view).
+* Clock insertion counts from the clock pin. The constraints put a driving
+  cell (BUFx4) on every input, the clock pins included, and that cell stands
+  for the chip's last tree buffer, which belongs to the chip's tree and not
+  to the macro's. The timing views are therefore written without a driving
+  cell on the clock pins, and their register arrival files count from the
+  pins. The hand-off SDCs keep the driving cell, as the block was signed off
+  with it, so the register arrival that their port budgets count from
+  includes that cell's delay: at SS in every mode, core_clk 264.1 ps early
+  and 306.7 ps late, ring_clk 187.0 ps and 214.1 ps (run 20's database).
 
 9 Hand-off files
 ================
 
-The files handed to chip integration are built from a clean checkout by the
-make targets in the table below. Each path is under ``build/dpd/``.
+``make handoff`` gathers the files handed to chip integration from the final
+database of a build into ``build/dpd/handoff/``, with ``SHA256SUMS`` (a
+checksum of every file) and ``BUILD`` (the commit and the tools that built
+them). Each file comes from the make target that the table names. A release
+builds them from a clean checkout with ``make signoff RELEASE=1``, which
+ends with the hand-off SDC check and ``make handoff``.
 
-====================  ============  ===============================================
-File                  Target        Contents
-====================  ============  ===============================================
-final/dpd_final.gds   gds           Layout, the SRAMs as references to their cells
-views/boninite_dpd    views         Abstract: west and east pins on M4, south
-.lef                                and north pins on M5, supply straps on M7,
-                                    obstructions
-views/boninite_dpd    views         Timing model at SS, TT and FF, one session a
-_{ss,tt,ff}.lib                     corner, written without a driving cell on the
-                                    clock ports
-views/boninite_dpd    views         Mean register clock arrival of both clocks at
-_{ss,tt,ff}.arrival                 each corner
-views/boninite_dpd    views         Parasitics of the routed macro, one file a
-_{ss,tt,ff}.spef                    corner
-final/dpd_final.v     final         Netlist, and dpd_final_pg.v with supply pins
-flow/constraints/     (committed)   Constraints of the modes func, shift and
-dpd_*.sdc                           capture, by clock and interface
-====================  ============  ===============================================
+==========================  ============  =========================================
+File                        Target        Contents
+==========================  ============  =========================================
+boninite_dpd.gds            gds           Layout, the SRAMs as references to
+                                          their cells
+boninite_dpd.lef            views         Abstract: west and east pins on M4,
+                                          south and north pins on M5, supply
+                                          straps on M7, obstructions
+boninite_dpd_ss.lib,        views         Timing model at each corner, one
+_tt.lib, _ff.lib                          session a corner, written without a
+                                          driving cell on the clock pins
+boninite_dpd_ss.arrival,    views         Early and late clock arrival of both
+_tt.arrival, _ff.arrival                  clocks at the register nearest the
+                                          mean, from the clock pins, for the
+                                          chip's SDC of the timing models
+boninite_dpd.v              final         Netlist without supply pins
+boninite_dpd_pg.v           final         Netlist with supply pins
+boninite_dpd_ss.spef,       views         Parasitics of the routed macro, one
+_tt.spef, _ff.spef                        file a corner
+boninite_dpd_func.sdc,      handoff-sdc   Constraints of the modes func, shift
+_shift.sdc, _capture.sdc                  and capture for the block, standing
+                                          alone: no sourced file, no flow
+                                          branches, the register clock arrival
+                                          as numbers measured at SS
+BUILD, SHA256SUMS           handoff       Commit and tools; checksums
+==========================  ============  =========================================
+
+The hand-off SDCs are written by ``flow/scripts/handoff_sdc.py`` from the
+flow's mode SDCs in ``flow/constraints/``, which count their port budgets
+from a register that the sign-off command's helper picks at run time.
+``make check-handoff-sdc`` reads each hand-off SDC with the netlist and the
+SS parasitics and must give the sign-off run's worst setup and hold slack of
+its mode, and the flow SDC's slack through every port, each within 1 ps.
+Their arrival numbers hold for this layout only: a new layout needs new
+SDCs.

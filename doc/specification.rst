@@ -6,6 +6,8 @@
 Boninite-DPD macro specification
 ==================================
 
+:Revision: 1.0 (release 1.0)
+
 1 Overview
 ==========
 
@@ -203,6 +205,19 @@ The update engine has LANES = 2 lanes. A lane is one complex float multiply-add
 per cycle: 8 float multipliers and 4 float adders, of which pass 1 uses 4 and
 4 and pass 2 uses all. fmul and fadd each take two pipeline stages. The
 reciprocal takes at most 8 cycles.
+
+The lane count is fixed at 2 for release 1.0, and the top level stops
+elaboration for any other value. A lane synthesizes to about 19,700 cells
+(17,662 logic cells, 1,762 flip-flops and 310 buffers in lane 0, run 20)
+against the 9,500 first estimated, and the other units came out at about
+twice their first estimates too. One lane (LANES = 1) would leave about
+83,000 to 95,000 cells, still far from the first estimate of 50,000 for the
+whole macro, while it doubles the time between update starts to about 2,100
+cycles, beyond the 1,150 cycles that the table below allows for two lanes.
+Three lanes are further from that estimate than two. The planned size is
+therefore the synthesized one, given in section 5.1; the figures behind the
+choice are in the lane record ("Lane count after trial synthesis", sections
+1 and 2).
 
 Each matrix entry is a complex float (48 bits). A matrix word of 128 bits holds
 two entries in bits 47:0 and 95:48, and bits 127:96 are written as zero. Copy
@@ -517,7 +532,14 @@ Core (1.08 um margin)           298.512 x 147.960 um
 Synthesized cell area           13,571.9 um2
 SRAM area, eight macros         9,831 um2
 Starting utilization            53.0%
+Planned size, synthesized       100,493 logic cells and
+                                15,742 flip-flops (run 20)
+Placed cells after the ECO      124,679 (run 20, sign-off)
 ==============================  ====================
+
+The planned size replaces the first estimate of about 50,000 cells, which
+the units exceeded by about a factor of two (section 2.5). The outline was
+derived from the synthesized area, so it stands as given.
 
 A later RTL change needs a reason from a report, a review or a failing test,
 and keeps this outline unless its cell area moves the utilization at the

@@ -6,6 +6,8 @@
 Boninite-DPD verification plan
 ==============================
 
+:Revision: 1.0 (release 1.0)
+
 1 Approach
 ==========
 

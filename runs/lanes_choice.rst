@@ -35,8 +35,8 @@ cycles is measured by the bench's workload run whatever LANES is set to, and
 the limits may not be relaxed, so LANES = 1 cannot be signed off. LANES = 3
 is further from 50,000 than LANES = 2, so the rule never picks it. Moving to
 one lane therefore needs a change to the limit or to the rule, which the
-project cannot make, and it is listed as open. No run here tried LANES = 1 or
-3.
+project cannot make, and it was listed as open until release 1.0 (section 5).
+No run here tried LANES = 1 or 3.
 
 3 Area taken out before the decision
 ====================================
@@ -59,3 +59,22 @@ it unless warnings are made non-fatal (-Wno-fatal). All three elaborate
 LANES = 2 as before. ``make synth`` on commit d182a27 gives a netlist
 byte-identical to the one that it gives on commit 3f08f7c, whose RTL is the
 frozen RTL of commit dfa1834, so no stage after synthesis changes.
+
+5 Closed at release 1.0
+=======================
+
+The item is closed. The specification now fixes LANES at 2 and gives the
+reason above (specification, section 2.5): a lane is about 19,700 cells
+against the 9,500 first estimated (lane 0 of run 20's synthesis: 17,662
+logic cells, 1,762 flip-flops, 310 buffers), the other units are about twice
+their first estimates too, and LANES = 1 would leave about 83,000 cells
+(run 20's 100,493 logic cells less one lane) to 95,000 (section 1's
+estimate on commit 9bb1f8c) while it doubles the time between update starts
+beyond the 1,150 cycles specified for two lanes. The planned size is
+corrected to the synthesized count, 100,493 logic cells and 15,742
+flip-flops, with 124,679 placed cells after the ECO (run 20's synthesis
+report and sign-off run; specification, section 5.1). The guard of section 4
+stays. The macro's limits file says the same in its comments: the size
+bound is twice the planned 50,000 cells, with synthesis at LANES = 2 near
+101,000, and the throughput limit holds at LANES = 2, the lane count kept
+after trial synthesis.

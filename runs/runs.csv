@@ -1,22 +1,23 @@
-run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,note
-01,place,-2563.5,-11605348.9,-20.6,0,n/a,17083.7,58.2,first full RTL; Brent-Kung carry trees; scan_en timed at core_clk in the flow
-02,place,-139.7,-33036.4,-18.0,0,n/a,15408.8,57.1,Kogge-Stone carry trees; test controls bounded by the shift budget
-03,place,-152.7,-24710.4,-16.0,0,n/a,15375.4,57.7,CI script from a fresh clone of 756241e; all seven steps pass in 22.5 minutes
-04,place,-104.2,-2813.0,-15.8,0,n/a,15490.1,57.3,CI script from a fresh clone of a38e012 after the RTL fixed the gain unit and multiplier paths of run 02
-05,place,-2.1,-2.1,-11.8,n/a,n/a,15495,57.3,setup repair at placement and stitched scan chains; the stage stopped at the congestion estimate
-06,place,-2.1,-2.1,-11.8,0,n/a,15494.5,57.3,CI script from a fresh clone of d4a4dfe with stitched chains and setup repair; seven steps pass in 53 minutes
-07,place,-2.1,-2.1,-11.8,n/a,n/a,15494.5,57.3,scan shift through eight chains and four-state reset simulation on run 05's placed netlist; both pass
-08,cts trial,n/a,n/a,n/a,n/a,n/a,n/a,n/a,four clock-tree trials on run 02's placement; insertion at SS 425 to 437 ps; trial B taken
-09,cts,-38.0,-180.0,6.2,n/a,n/a,16806.7,60.3,clock trees with SRAM taps 20 to 49 ps ahead; core_clk insertion 464 ps; 12272 hold buffers
-10,grt,-41.5,-874.3,7.7,0,n/a,16901.9,60.5,global route without overflow; repair swapped no SLVT; a hand SLVT swap trial reached TNS -70.4 ps
-11,final,0.5,0.0,-1.3,0,1,16901.9,60.5,route with one router marker at an SRAM pin; 66 SLVT swaps by ECO met setup on the flow's extraction; fill and GDS
-13,final,14.3,0.0,0.7,0,1,17259.6,61.3,second pass: ports buffered; lockup latches at their pins; SLVT clock trees in 60-sink clusters; hold ECO on the routed macro (27 buffers)
-14,route,20.9,0.0,-5.7,0,1,17283.6,61.4,third pass: arrays kept word by word in synthesis; cut resistance in extraction; lockup latches on their own clock buffer; 40-sink clusters; ECO stopped on DRT-1231 and its in-session retries left 588 markers
-14,final,12.0,0.0,5.0,0,1,17383.2,61.6,ECO run again: hold repair (179 buffers) and every signal net routed again from the guides; one router marker; full sign-off 24 passed with clocks and routing open
-15,final,14.9,0.0,5.1,0,1,17326.0,61.5,fourth pass from the floorplan: clock gates copied by location; far branch buffers moved; core_rst_n timed with the row's share; insertion 329.7 ps from the pin; a first ECO that split slow clock leaves failed hold (-38.0 ps) and was taken out
-16,route,10.6,0.0,-2.3,0,0,17270.9,61.4,fifth pass from the floorplan: capture banks 0.192 um apart; wide clock leaves split at the tree stage; no router marker
-16,final,11.7,0.0,3.2,0,0,17379.5,61.6,ECO swapped no cell and added 591 hold buffers; build lost with its machine before its second sign-off run ended
-17,final,11.7,0.0,3.2,0,0,17379.5,61.6,run 16 rebuilt from synthesis with the same commit: same figures at every stage; full sign-off SIGNOFF PASS (28 checks)
-18,final,11.7,0.0,3.2,0,0,17379.5,61.6,make signoff on a clean clone of commit 474e7e6: same figures as run 17 at every stage and in both sign-off runs; macro SIGNOFF PASS; row fails only on that commit's stale pending row and missing record row
-19,final,11.7,0.0,3.2,0,0,17379.5,61.6,make signoff THREADS=8 on an empty build of commit c014335 with the strengthened benches: same figures as run 17 at every stage; SIGNOFF PASS at both levels (lock compared); own checks and flat timing of the row pass
-20,final,11.7,0.0,3.2,0,0,17379.5,61.6,make signoff THREADS=8 on an empty build of commit d182a27 (lane-count guard; synthesized netlist byte-identical): same figures as run 17 at every stage; SIGNOFF PASS at both levels; DRC also passes with --seed 2 3 and 4 (macro) and --seed 2 (row)
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,note,record
+01,place,-2563.5,-11605348.9,-20.6,0,n/a,17083.7,58.2,first full RTL; Brent-Kung carry trees; scan_en timed at core_clk in the flow,Run 01: first synthesis of the full RTL
+02,place,-139.7,-33036.4,-18.0,0,n/a,15408.8,57.1,Kogge-Stone carry trees; test controls bounded by the shift budget,Run 02: first placements of the full RTL
+03,place,-152.7,-24710.4,-16.0,0,n/a,15375.4,57.7,CI script from a fresh clone of 756241e; all seven steps pass in 22.5 minutes,Run 03: CI script from a fresh clone
+04,place,-104.2,-2813.0,-15.8,0,n/a,15490.1,57.3,CI script from a fresh clone of a38e012 after the RTL fixed the gain unit and multiplier paths of run 02,Run 04: CI run after the RTL timing fixes
+05,place,-2.1,-2.1,-11.8,n/a,n/a,15495,57.3,setup repair at placement and stitched scan chains; the stage stopped at the congestion estimate,Run 05: placement with setup repair and stitched scan chains
+06,place,-2.1,-2.1,-11.8,0,n/a,15494.5,57.3,CI script from a fresh clone of d4a4dfe with stitched chains and setup repair; seven steps pass in 53 minutes,Run 06: CI run with stitched chains and setup repair
+07,place,-2.1,-2.1,-11.8,n/a,n/a,15494.5,57.3,scan shift through eight chains and four-state reset simulation on run 05's placed netlist; both pass,Run 07: scan shift and four-state reset simulation
+08,cts trial,n/a,n/a,n/a,n/a,n/a,n/a,n/a,four clock-tree trials on run 02's placement; insertion at SS 425 to 437 ps; trial B taken,Run 08: clock tree trials at SS
+09,cts,-38.0,-180.0,6.2,n/a,n/a,16806.7,60.3,clock trees with SRAM taps 20 to 49 ps ahead; core_clk insertion 464 ps; 12272 hold buffers,"Run 09: clock trees, SRAM clock taps, repair"
+10,grt,-41.5,-874.3,7.7,0,n/a,16901.9,60.5,global route without overflow; repair swapped no SLVT; a hand SLVT swap trial reached TNS -70.4 ps,Run 10: global route and repair
+11,final,0.5,0.0,-1.3,0,1,16901.9,60.5,route with one router marker at an SRAM pin; 66 SLVT swaps by ECO met setup on the flow's extraction; fill and GDS,"Run 11: detailed route, SLVT ECO, final stage"
+12,signoff,n/a,n/a,n/a,n/a,n/a,n/a,n/a,first full sign-off run of the macro on the final database of commit a41c4fe; the record lists the checks that had reported 35 minutes in,Run 12: first full sign-off of the macro
+13,final,14.3,0.0,0.7,0,1,17259.6,61.3,second pass: ports buffered; lockup latches at their pins; SLVT clock trees in 60-sink clusters; hold ECO on the routed macro (27 buffers),Run 13: second pass from synthesis to GDS
+14,route,20.9,0.0,-5.7,0,1,17283.6,61.4,third pass: arrays kept word by word in synthesis; cut resistance in extraction; lockup latches on their own clock buffer; 40-sink clusters; ECO stopped on DRT-1231 and its in-session retries left 588 markers,Run 14: third pass from synthesis to GDS
+14,final,12.0,0.0,5.0,0,1,17383.2,61.6,ECO run again: hold repair (179 buffers) and every signal net routed again from the guides; one router marker; full sign-off 24 passed with clocks and routing open,Run 14: third pass from synthesis to GDS
+15,final,14.9,0.0,5.1,0,1,17326.0,61.5,fourth pass from the floorplan: clock gates copied by location; far branch buffers moved; core_rst_n timed with the row's share; insertion 329.7 ps from the pin; a first ECO that split slow clock leaves failed hold (-38.0 ps) and was taken out,Run 15: fourth pass from floorplan to GDS
+16,route,10.6,0.0,-2.3,0,0,17270.9,61.4,fifth pass from the floorplan: capture banks 0.192 um apart; wide clock leaves split at the tree stage; no router marker,Runs 16 and 17: fifth pass from floorplan to GDS
+16,final,11.7,0.0,3.2,0,0,17379.5,61.6,ECO swapped no cell and added 591 hold buffers; build lost with its machine before its second sign-off run ended,Runs 16 and 17: fifth pass from floorplan to GDS
+17,final,11.7,0.0,3.2,0,0,17379.5,61.6,run 16 rebuilt from synthesis with the same commit: same figures at every stage; full sign-off SIGNOFF PASS (28 checks),Runs 16 and 17: fifth pass from floorplan to GDS
+18,final,11.7,0.0,3.2,0,0,17379.5,61.6,make signoff on a clean clone of commit 474e7e6: same figures as run 17 at every stage and in both sign-off runs; macro SIGNOFF PASS; row fails only on that commit's stale pending row and missing record row,Runs 16 and 17: fifth pass from floorplan to GDS
+19,final,11.7,0.0,3.2,0,0,17379.5,61.6,make signoff THREADS=8 on an empty build of commit c014335 with the strengthened benches: same figures as run 17 at every stage; SIGNOFF PASS at both levels (lock compared); own checks and flat timing of the row pass,"Run 19, make signoff from an empty build"
+20,final,11.7,0.0,3.2,0,0,17379.5,61.6,make signoff THREADS=8 on an empty build of commit d182a27 (lane-count guard; synthesized netlist byte-identical): same figures as run 17 at every stage; SIGNOFF PASS at both levels; DRC also passes with --seed 2 3 and 4 (macro) and --seed 2 (row),"Run 20, sign-off with the lane-count guard"

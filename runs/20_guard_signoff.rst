@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. 18_guard_signoff.rst  Run 20, sign-off with the lane-count guard
+.. 20_guard_signoff.rst  Run 20, sign-off with the lane-count guard
 .. ===========================================================================
 
 ==========================================

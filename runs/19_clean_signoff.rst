@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. 17_clean_signoff.rst  Run 19, make signoff from an empty build
+.. 19_clean_signoff.rst  Run 19, make signoff from an empty build
 .. ===========================================================================
 
 ========================================
