@@ -19,7 +19,7 @@ for mode in "$@"; do
   CHECK_SDC=$check_dir/${DESIGN_TOP}_$mode.sdc CHECK_PORTS=$check_dir/check_$mode.ports \
     CHECK_NETLIST=$netlist CHECK_SPEF=$spef \
     openroad -threads 2 -no_init -exit -log "$check_dir/check_$mode.log" \
-    scripts/check_handoff_sdc.tcl > /dev/null 2>&1 &
+    scripts/check_handoff_sdc.tcl > "$check_dir/check_$mode.out" 2>&1 &
   pids="$pids $!"
 done
 for pid in $pids; do
@@ -28,6 +28,6 @@ done
 python3 scripts/check_handoff_sdc.py "$check_dir" "$sdc_dir" "$report" "$@" > "$check_dir/check.rpt" 2>&1 || status=1
 cat "$check_dir/check.rpt"
 for mode in "$@"; do
-  grep -h "^\[ERROR\|^Error" "$check_dir/check_$mode.log" 2> /dev/null | head -3
+  grep -h "^\[ERROR\|^Error" "$check_dir/check_$mode.out" 2> /dev/null | head -3
 done
 exit $status

@@ -52,5 +52,9 @@ if check sourced; then
   echo "handoff_sdc_bad: FAIL, an SDC with a source line passed"
   exit 1
 fi
-grep -q "sources another file" "$out/sourced/check_func.log"
+if ! grep -q "sources another file" "$out/sourced.log"; then
+  cat "$out/sourced.log"
+  echo "handoff_sdc_bad: FAIL, the check did not say that the SDC sources a file"
+  exit 1
+fi
 echo "handoff_sdc_bad: PASS, a dropped output delay, a shifted arrival and a source line each fail"
