@@ -80,10 +80,11 @@ row    2        227 of 1,134        179,062 in 19 rules     PASS
 =====  =======  ==================  ======================  =======
 
 The markers not judged lie in rules that the kit's stock blocks break too.
-The draws may overlap, and how many distinct windows they cover together was
-not worked out, so at least 100 and at most 400 of the macro's 496 windows,
-and at least 227 and at most 454 of the row's 1,134, have been checked on
-run 20. The rest of each GDS was not checked.
+The draws overlap. Counted afterwards with ``scripts/drc_windows.py`` on
+these runs' window files, they cover 257 distinct windows of the macro's 496
+and 382 of the row's 1,134 (the script merges two windows into one in each
+row draw, so the row's count may be low by one or two). The rest of each GDS
+was not checked.
 
 4 What was not checked
 ======================

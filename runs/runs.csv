@@ -21,3 +21,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,note,record
 18,final,11.7,0.0,3.2,0,0,17379.5,61.6,make signoff on a clean clone of commit 474e7e6: same figures as run 17 at every stage and in both sign-off runs; macro SIGNOFF PASS; row fails only on that commit's stale pending row and missing record row,Runs 16 and 17: fifth pass from floorplan to GDS
 19,final,11.7,0.0,3.2,0,0,17379.5,61.6,make signoff THREADS=8 on an empty build of commit c014335 with the strengthened benches: same figures as run 17 at every stage; SIGNOFF PASS at both levels (lock compared); own checks and flat timing of the row pass,"Run 19, make signoff from an empty build"
 20,final,11.7,0.0,3.2,0,0,17379.5,61.6,make signoff THREADS=8 on an empty build of commit d182a27 (lane-count guard; synthesized netlist byte-identical): same figures as run 17 at every stage; SIGNOFF PASS at both levels; DRC also passes with --seed 2 3 and 4 (macro) and --seed 2 (row),"Run 20, sign-off with the lane-count guard"
+21,final,11.7,0.0,3.2,0,0,17379.5,61.6,release run: make signoff RELEASE=1 THREADS=8 on an empty build of commit 518851b; same figures as run 20 at every stage; SIGNOFF PASS with --release at both levels and both macro goals met; own checks; views; row flat timing; hand-off SDC check (within 0.001 ps) and make handoff pass,"Run 21, release run"
