@@ -223,7 +223,7 @@ The points below concern the chip team.
 * The chip's clock tree must allow for the macro's own insertion. At SS the
   registers' mean clock arrival is 239.0 ps early and 275.5 ps late on
   core_clk, and 168.9 ps and 193.6 ps on ring_clk, counted from the clock
-  pins (run 20, register arrival file of the SS view).
+  pins (run 21, register arrival file of the SS view).
 * Clock insertion counts from the clock pin. The constraints put a driving
   cell (BUFx4) on every input, the clock pins included, and that cell stands
   for the chip's last tree buffer, which belongs to the chip's tree and not
@@ -232,7 +232,7 @@ The points below concern the chip team.
   pins. The hand-off SDCs keep the driving cell, as the block was signed off
   with it, so the register arrival that their port budgets count from
   includes that cell's delay: at SS in every mode, core_clk 264.1 ps early
-  and 306.7 ps late, ring_clk 187.0 ps and 214.1 ps (run 20's database).
+  and 306.7 ps late, ring_clk 187.0 ps and 214.1 ps (run 21).
 
 9 Hand-off files
 ================
