@@ -86,7 +86,9 @@ $(eval $(call openroad_stage,final,$(BUILD_DIR)/eco/$(DESIGN_NAME)_eco.odb,flow/
 # Stream-out
 # ---------------------------------------------------------------------------
 # The layer map's LEF paths count from the DEF's folder, so the map is made
-# there
+# there. The stream is written again with zero dates, because def2stream
+# stamps every structure with the time of writing and the hand-off checksums
+# must repeat from build to build.
 FINAL_DIR = $(BUILD_DIR)/final
 GDS       = $(FINAL_DIR)/$(DESIGN_NAME)_final.gds
 
@@ -99,6 +101,7 @@ $(GDS): $(FINAL_DIR)/$(DESIGN_NAME)_final.odb
 	  -rd tech_file=$(FINAL_DIR)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(FINAL_DIR)/gds.log 2>&1
 	@grep -i "error" $(FINAL_DIR)/gds.log && { rm -f $@; exit 1; } || true
 	@test -s $@ || { echo "gds: no stream written, see $(FINAL_DIR)/gds.log"; exit 1; }
+	$(PYTHON_EXE) scripts/gds_fix_dates.py $@ >> $(FINAL_DIR)/gds.log
 
 gds: $(GDS)
 

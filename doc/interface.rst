@@ -233,6 +233,8 @@ The points below concern the chip team.
   with it, so the register arrival that their port budgets count from
   includes that cell's delay: at SS in every mode, core_clk 264.1 ps early
   and 306.7 ps late, ring_clk 187.0 ps and 214.1 ps (run 21).
+* Scan patterns must be made from the chain definition handed off with the
+  release in use (section 9.1), because the chains change between releases.
 
 9 Hand-off files
 ================
@@ -268,8 +270,14 @@ _shift.sdc, _capture.sdc                  and capture for the block, standing
                                           alone: no sourced file, no flow
                                           branches, the register clock arrival
                                           as numbers measured at SS
+boninite_dpd_chains.txt     chains        Scan chain definition, traced from the
+                                          final database (section 9.1)
 BUILD, SHA256SUMS           handoff       Commit and tools; checksums
 ==========================  ============  =========================================
+
+The GDS is written with zero dates, and the hand-off copies of the SPEF files
+carry the commit's time in their header, so that the files of one layout have
+the same checksums in every build.
 
 The hand-off SDCs are written by ``flow/scripts/handoff_sdc.py`` from the
 flow's mode SDCs in ``flow/constraints/``, which count their port budgets
@@ -279,3 +287,48 @@ SS parasitics and must give the sign-off run's worst setup and hold slack of
 its mode, and the flow SDC's slack through every port, each within 1 ps.
 Their arrival numbers hold for this layout only: a new layout needs new
 SDCs.
+
+9.1 Scan chain definition
+-------------------------
+
+``flow/scripts/chain_def.tcl`` (``make chains``) traces the scan chains in
+the final database from each scan_in pin, link by link through buffers and
+inverters, and writes them as ``boninite_dpd_chains.txt``. It stops with an
+error on a link that reaches no scan input or more than one, on a flop that is
+on no chain or on two, and on a chain whose flops or lockup latch are on
+another clock. The project's own checks read this file, and the scan trace
+check holds every link of the final netlist to it.
+
+Lines that begin with ``#`` are comments. Each chain has one line with the
+fields in the table below, followed by its flops in shift order, the one
+nearest scan_in first, one instance name of the hand-off netlist a line,
+indented by two spaces.
+
+=====  ============  ==========================================================
+Field  Name          Contents
+=====  ============  ==========================================================
+1      chain         The word ``chain``
+2      index         0 to 7
+3      clock         core_clk for chains 0 to 6, ring_clk for chain 7
+4      flops         Length N of the chain in flops
+5      inversion     1 when scan_out shows the complement of the bit at
+                     scan_in. Each flop's inverting output (QN) and every
+                     inverter on a link count.
+6      lockup latch  Instance of the latch ahead of scan_out
+7      scan_in       Input port of the chain
+8      scan_out      Output port of the chain
+=====  ============  ==========================================================
+
+A bit at scan_in that rising edge 1 of the chain's clock captures reaches
+scan_out at the falling edge after rising edge N, and is held there until the
+falling edge after rising edge N + 1. The definition gives the inversion of
+the whole chain only, and the polarity at each flop follows from the netlist.
+
+In release 1.0 the chains are stitched at placement. The definition traced
+from run 21's final database agrees with that stitching in flop order and
+inversion: chains 0 to 6 hold 2,197 flops each and chain 7 holds 363, all
+with inversion 1. Release 1.1 stitches the chains again after the clock trees
+are built, leaf by leaf in tree order, so its chains hold other flops in
+another order than release 1.0's, and test patterns made for release 1.0 do
+not apply to it. Its chains keep release 1.0's lengths, and so the same
+inversion, because the flops of each clock are still shared out equally.

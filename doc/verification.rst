@@ -164,7 +164,9 @@ core reset of core_reset, the register values that the next block needs are
 written behind INIT with no CONTROL write, so they reach the core only through
 the reload that the specification, section 3.3, requires. The four-state
 reset simulation and the scan shift simulation are separate scripts, run on
-the netlist.
+the netlist. The scan trace holds every scan link of the final netlist to the
+chain definition written from the final database, since a shift simulation
+alone passes two flops swapped within a chain.
 
 5 Row bench
 ===========

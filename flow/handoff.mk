@@ -1,5 +1,5 @@
 # ===========================================================================
-# handoff.mk  Hand-off SDCs, their check, and the hand-off folder
+# handoff.mk  Hand-off SDCs, chain definition and hand-off folder
 # ===========================================================================
 
 HANDOFF_MODES    = func shift capture
@@ -11,10 +11,11 @@ HANDOFF_SCRIPTS  = flow/handoff.mk flow/scripts/handoff_sdc.tcl flow/scripts/han
                    flow/scripts/handoff_sdc.py
 # The sign-off run whose slacks the hand-off SDCs must give again
 SIGNOFF_REPORT  ?= build/signoff/$(DESIGN_NAME)/report.json
+CHAINS           = $(BUILD_DIR)/final/$(DESIGN_NAME)_chains.txt
 
 export HANDOFF_SDC_DIR HANDOFF_DIR SIGNOFF_REPORT
 
-.PHONY: handoff-sdc check-handoff-sdc handoff-sdc-bad handoff
+.PHONY: handoff-sdc check-handoff-sdc handoff-sdc-bad chains chain-trace-bad handoff
 .PRECIOUS: $(STAMPS)/handoff_sdc_%.sha
 
 # ---------------------------------------------------------------------------
@@ -46,9 +47,28 @@ handoff-sdc-bad: $(HANDOFF_SDCS)
 	tests/unit/handoff/handoff_sdc_bad.sh
 
 # ---------------------------------------------------------------------------
+# Scan chain definition, traced from the final database
+# ---------------------------------------------------------------------------
+$(STAMPS)/chains.sha: $(BUILD_DIR)/final/$(DESIGN_NAME)_final.odb FORCE
+	$(call stamp,$(BUILD_DIR)/final/$(DESIGN_NAME)_final.odb flow/scripts/chain_def.tcl)
+
+$(CHAINS): $(STAMPS)/chains.sha
+	CHAIN_ODB=$(BUILD_DIR)/final/$(DESIGN_NAME)_final.odb CHAIN_OUT=$@ \
+	  openroad -no_init -exit -log $(BUILD_DIR)/final/chain_def.log flow/scripts/chain_def.tcl
+
+chains: $(CHAINS)
+
+# The project's checks read the definition
+own-checks signoff: $(CHAINS)
+
+# The scan trace must fail on two swapped flops of one chain
+chain-trace-bad: $(CHAINS)
+	tests/unit/dft/chain_trace_bad.sh
+
+# ---------------------------------------------------------------------------
 # Hand-off folder: GDS, LEF, Liberty at SS, TT and FF with their register
 # arrival, netlists with and without supply pins, SPEF of each corner, the
-# three SDCs, BUILD and SHA256SUMS (scripts/handoff.sh)
+# three SDCs, the chain definition, BUILD and SHA256SUMS (scripts/handoff.sh)
 # ---------------------------------------------------------------------------
-handoff: $(GDS) $(VIEW_LIBS) $(HANDOFF_SDCS)
+handoff: $(GDS) $(VIEW_LIBS) $(HANDOFF_SDCS) $(CHAINS)
 	scripts/handoff.sh

@@ -274,12 +274,19 @@ def main(path, verbose):
     wrong_se = [inst.getName() for inst in scan if source(inst.findITerm("SE")) != "scan_en"]
     check.item(scan and not wrong_se, "SE of every scan flop from scan_en", ", ".join(wrong_se[:3]))
 
-    # Chains: the definition written by the stitching, held to the netlist
-    # The chains are stitched at placement, so a later stage's database reads
-    # the placement's chain file
-    chain_file = os.path.join(os.path.dirname(path), "scan_chains.txt")
-    if not os.path.exists(chain_file):
-        chain_file = os.path.join(os.path.dirname(path), "..", "place", "scan_chains.txt")
+    # Chains: the definition that belongs to the database, held to its
+    # netlist. The final database has its own traced definition. Earlier
+    # ones read the stitching's file, written at placement or, where the
+    # chains are restitched after the trees, at the tree stage.
+    folder = os.path.dirname(os.path.abspath(path))
+    if os.path.basename(folder) == "final":
+        chain_file = os.path.join(folder, os.path.basename(path).replace("_final.odb", "_chains.txt"))
+    else:
+        chain_file = os.path.join(folder, "scan_chains.txt")
+        if not os.path.exists(chain_file) and os.path.basename(folder) != "place":
+            chain_file = os.path.join(folder, "..", "cts", "scan_chains.txt")
+        if not os.path.exists(chain_file):
+            chain_file = os.path.join(folder, "..", "place", "scan_chains.txt")
     chains = {}
     if os.path.exists(chain_file):
         current = None
@@ -289,18 +296,16 @@ def main(path, verbose):
             fields = line.split()
             if fields[0] == "chain":
                 current = int(fields[1])
-                chains[current] = {"clock": fields[2], "count": int(fields[3]), "latch": fields[5],
-                                   "flops": [], "raw": []}
+                chains[current] = {"clock": fields[2], "count": int(fields[3]), "latch": fields[5], "flops": []}
             elif current is not None:
                 chains[current]["flops"].append(fields[0].replace("\\", ""))
-                chains[current]["raw"].append(fields[0])
     check.item(sorted(chains) == list(range(8)), "eight scan chains", f"{len(chains)} in {chain_file}")
     clocks = [chains[k]["clock"] for k in sorted(chains)]
     check.item(clocks == ["core_clk"] * 7 + ["ring_clk"], "chains 0 to 6 on core_clk, chain 7 on ring_clk",
                " ".join(clocks))
     listed = [name for chain in chains.values() for name in chain["flops"]]
-    scan_names = {inst.getName().replace("\\", "") for inst in scan}
-    check.item(len(listed) == len(set(listed)) and set(listed) == scan_names,
+    scan_names = {inst.getName().replace("\\", ""): inst for inst in scan}
+    check.item(len(listed) == len(set(listed)) and set(listed) == set(scan_names),
                "every scan flop in exactly one chain", f"{len(set(listed))} listed, {len(scan_names)} scan flops")
     bad_links = []
     for k, chain in sorted(chains.items()):
@@ -308,7 +313,7 @@ def main(path, verbose):
                    f"{len(chain['flops'])} of {chain['count']}")
         if chain["flops"] and re.search(r"(^|[./])u_\w*sync\w*[./]meta", chain["flops"][-1]):
             bad_links.append(f"chain {k} ends on {chain['flops'][-1]}")
-        first = block.findInst(chain["raw"][0]) if chain["raw"] else None
+        first = scan_names.get(chain["flops"][0]) if chain["flops"] else None
         if first is None or source(first.findITerm("SI")) != f"scan_in[{k}]":
             bad_links.append(f"chain {k} does not start at scan_in[{k}]")
         latch = block.findInst(chain["latch"])

@@ -30,7 +30,8 @@ run() {
 final=$build/final
 run floorplan   openroad -no_init -exit -python scripts/check_floorplan.py "$final/dpd_final.odb"
 run scan_shift  python3 scripts/scan_shift_sim.py --netlist "$final/dpd_final.v" \
-                  --chains "$build/place/scan_chains.txt" --out "$out/scan_shift"
+                  --chains "$final/dpd_chains.txt" --out "$out/scan_shift"
+run scan_trace  python3 scripts/scan_trace.py --netlist "$final/dpd_final.v" --chains "$final/dpd_chains.txt"
 run reset       scripts/reset_sim.sh --netlist "$final/dpd_final.v" --out "$out/reset"
 run insertion   env INSERTION_ODB="$final/dpd_final.odb" INSERTION_SPEF="$final/dpd_final.spef" \
                   openroad -no_init -exit scripts/clock_insertion.tcl

@@ -31,10 +31,14 @@ def read_chains(path):
         if not line.strip() or line.startswith("#"):
             continue
         if line.startswith("chain "):
+            # The final definition adds the chain's ports to the stitching's
+            # six fields
             fields = line.split()
-            if len(fields) != 6:
+            if len(fields) not in (6, 8):
                 fail(f"{path}:{number}: unparsed chain line: {line}")
             index, clock, count, inversion = int(fields[1]), fields[2], int(fields[3]), int(fields[4])
+            if len(fields) == 8 and fields[6:] != [f"scan_in[{index}]", f"scan_out[{index}]"]:
+                fail(f"{path}:{number}: chain {index} on {fields[6]} and {fields[7]}, expected its own index")
             current = {"clock": clock, "count": count, "inversion": inversion, "flops": []}
             chains[index] = current
         elif line.startswith("  ") and current is not None:
@@ -120,8 +124,8 @@ endmodule
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", default="build/dpd/place/dpd_place.v")
-    parser.add_argument("--chains", default="build/dpd/place/scan_chains.txt")
+    parser.add_argument("--netlist", default="build/dpd/final/dpd_final.v")
+    parser.add_argument("--chains", default="build/dpd/final/dpd_chains.txt")
     parser.add_argument("--top", default="boninite_dpd")
     parser.add_argument("--out", default="build/dft/shift")
     parser.add_argument("--chain-count", type=int, default=8)
