@@ -183,3 +183,79 @@ the specification and the design as they stood.
      - A command is held until it acts; one arriving meanwhile is refused and
        flagged; the reload carries no command.
      - Bench runs commands and core_reset.
+
+3 Release 1.1 review
+====================
+
+The plan for release 1.1, which removes release 1.0's hold buffers at their
+cause, was reviewed before the flow changed. The findings and their cover
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - DR-21
+     - A restitch rule of "capture no later than launch plus clock-to-Q and
+       wire" accepts a link between leaves 110 and 130 ps below a common
+       point 40 ps from the root, yet at FF with the derate beyond the
+       common point, the scan input's hold and 10 ps of uncertainty its hold
+       slack is -16 ps. Equal arrivals on distant leaves leave only about
+       +5 ps against the 10 ps repair margin.
+     - high
+     - Chains are stitched again after the trees, leaf by leaf in depth-first
+       tree order. Every link's hold slack is timed at SS and FF with the
+       derates, the scan input's hold and the uncertainty before any
+       repair, and links short of the margin are listed with their padding.
+     - The tree stage's scan link report; hold cells by cause in the run
+       records "Run 22, hold cells of release 1.0 by stage and cause" and
+       "Run 23, release 1.1 flow to global route".
+   * - DR-22
+     - A tap lead of 19.6 ps at SS is about 12 ps at FF, while the SRAM's
+       flat 50 ps hold does not shrink, so each input misses by about 16 ps.
+       Even a 57 ps lead at SS misses at FF.
+     - high
+     - Each tap is chosen by the timed hold on its SRAM's inputs and read
+       data at both corners, with the repair margin. The tap report gives the
+       lead at SS and FF, the input and read hold, and the write setup.
+     - The tree stage's SRAM tap report; hold cells on SRAM inputs in the
+       run records.
+   * - DR-23
+     - With every hold cell of release 1.0 removed the cell area would be
+       16,261.4 um2, so a count target alone could be met by larger hold
+       buffers with no cause fixed, and an area bound of 16,500 um2 left no
+       room for tree changes.
+     - high
+     - Release 1.1 bounds the hold cells' area (320 um2) as well as their
+       count, and the cell area at 16,650 um2. Release 1.0's hold cells are
+       counted by stage and cause first, the 899 that its logs do not
+       explain included.
+     - Run record "Run 22, hold cells of release 1.0 by stage and cause";
+       the release run's figures.
+   * - DR-24
+     - New chains change order, lengths and inversion, so patterns made for
+       release 1.0 fail on 1.1. The hand-off had no chain definition, the
+       shift simulation passes two swapped flops, and the checks read the
+       placement stage's chain file.
+     - high
+     - The chain definition is written from the final database and handed
+       off. The project's checks read it, and the scan trace follows every
+       scan input link of the final netlist against it.
+     - Own check scan_trace; make chain-trace-bad (a swapped pair fails the
+       trace, and the shift simulation alone passes it); the hand-off file
+       list.
+   * - DR-25
+     - One clock buffer switches about as much as 35 to 70 hold buffers, so
+       a tree change could spend the whole saving, and a power bound 0.04 mW
+       under release 1.0 asked for nothing.
+     - medium
+     - Each tree change is judged by the clock capacitance that it adds or
+       removes. The power bound is 64.9 mW, and the power that release 1.0's
+       hold cells draw at the release workload is measured beside it.
+     - Run record "Run 22, hold cells of release 1.0 by stage and cause";
+       the release run's power figure.

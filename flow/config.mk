@@ -43,6 +43,11 @@ export FF_SLVT_LIB           = $(LIB)/asap7sc7p5t_AO_SLVT_FF_nldm_211120.lib.gz 
 
 # The platform bars the xp cells, and DFFHQx4 has no scan twin
 export DONT_USE              = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF* ICG*
+# The kit's hold buffers give up to twice the FF delay per area of BUFx2.
+# The platform bars them with every xp cell, so each hold repair frees them
+# for its own run only.
+export HOLD_CELLS            = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L \
+                               HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export TIELO_CELL            = TIELOx1_ASAP7_75t_L
 export TIEHI_CELL            = TIEHIx1_ASAP7_75t_L
 export TAP_CELL              = TAPCELL_ASAP7_75t_L
@@ -128,6 +133,10 @@ export CLOCK_SLVT_LIB_FF     = $(LIB)/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib
 export CTS_WIRE_LAYER        = M5
 export CTS_ROOT_BUFFER       = BUFx24_ASAP7_75t_SL
 export CTS_BUFFERS           = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+# Leaf buffer and the builder's dummy loads. Run 21's leaves of 40 sinks
+# read up to 52.6 ps of clock pin slew at TT on BUFx24, against 60.
+export CTS_LEAF_BUFFER       = BUFx24_ASAP7_75t_SL
+export CTS_DUMMY_LOADS       = 1
 export CTS_CLUSTER_SIZE      = 40
 export CTS_CLUSTER_DIAMETER  = 60
 export CTS_BUFFER_DISTANCE   = 60
@@ -147,18 +156,24 @@ export CTS_BRANCH_MAX_OFFSET = 30
 export CTS_LEAF_MAX_SPAN     = 45
 export CTS_LEAF_MIN_SINKS    = 12
 export CTS_SRAM_CLOCK_PIN    = clk
-# SRAM clock pins lead their input registers by this much at SS
-export CTS_SRAM_LEAD_PS      = 50
+# Tap candidates are ranked against the input registers' mean arrival less
+# this lead at SS, then timed: the latest whose SRAM inputs and read data
+# meet the hold margin at both corners is kept
+export CTS_SRAM_LEAD_PS      = 90
+export CTS_SRAM_HOLD_MARGIN  = 10
 # Tap buffer at each SRAM clock pin, and the search for the net it hangs on:
 # delay estimates, reach, and candidates timed on the pin
 export CTS_SRAM_TAP_BUFFER   = BUFx12_ASAP7_75t_L
 export CTS_SRAM_TAP_OFFSET   = 2.0
 export CTS_SRAM_WIRE_PS_UM   = 0.4
 export CTS_SRAM_BUFFER_PS    = 25
-export CTS_SRAM_TAP_RADIUS   = 150
-export CTS_SRAM_TRIES        = 3
+export CTS_SRAM_TAP_RADIUS   = 250
+export CTS_SRAM_TRIES        = 4
 export CTS_SETUP_MARGIN      = 5
 export CTS_HOLD_MARGIN       = 8
+# Scan links are stitched again along the trees before any hold repair; a
+# link is reported short below the ECO's hold margin
+export CTS_SCAN_LINK_MARGIN  = 10
 
 # ---------------------------------------------------------------------------
 # Global route estimate

@@ -44,7 +44,7 @@ sdc = ["flow/constraints/dpd_capture.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "every flop becomes a scan flop after the floorplan and the chains are stitched by placement; the RTL ties scan_out low"
+reason = "every flop becomes a scan flop after the floorplan; the chains are stitched by placement and stitched again along the clock trees; the RTL ties scan_out low"
 
 [[allow]]
 what = "latch"

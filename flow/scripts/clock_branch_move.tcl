@@ -7,8 +7,12 @@
 # placement, the branch buffer over the basis filter's history stood 58 to
 # 107 um east of its 17 leaf buffers, and that stage took 104 ps against
 # about 45 ps elsewhere. Such a buffer is moved to the centre of its leaf
-# buffers, which lengthens only its own single-load input net. Cells are
-# legalised by the caller.
+# buffers, which lengthens only its own single-load input net. Its loads
+# may be clock gates and the builder's dummy loads as well, which do not
+# count for the centre: on run 21's tree a branch buffer with a dummy load
+# among its 14 leaves stayed 72 um from their centre, and its far leaves
+# arrived 57 ps after its near ones at SS. Cells are legalised by the
+# caller.
 
 proc move_clock_branches {max_offset report} {
   set block [ord::get_db_block]
@@ -32,7 +36,10 @@ proc move_clock_branches {max_offset report} {
         continue
       }
       set load [$iterm getInst]
-      if {![string match clkbuf_leaf_* [$load getName]]} {
+      if {[string match clkload* [$load getName]]} {
+        continue
+      }
+      if {![string match clkbuf_leaf_* [$load getName]] && ![string match ICG* [[$load getMaster] getName]]} {
         set leaves 0
         break
       }

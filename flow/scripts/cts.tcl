@@ -4,7 +4,10 @@
 
 source $::env(FLOW_DIR)/scripts/setup.tcl
 source $::env(FLOW_DIR)/scripts/clock_libs.tcl
+source $::env(FLOW_DIR)/scripts/repair_hold.tcl
+source $::env(FLOW_DIR)/scripts/clock_report.tcl
 source $::env(FLOW_DIR)/scripts/report.tcl
+source $::env(FLOW_DIR)/scripts/scan_restitch.tcl
 
 read_db $::env(BUILD_DIR)/place/$::env(DESIGN_NAME)_place.odb
 prepare_design
@@ -53,14 +56,19 @@ detailed_placement
 # own small tree the same way.
 set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) \
   -clock $::env(ROUTE_MIN_CLOCK_LAYER)-$::env(ROUTE_MAX_LAYER)
+set options {}
+if {!$::env(CTS_DUMMY_LOADS)} {
+  lappend options -dont_use_dummy_load
+}
 clock_tree_synthesis \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable \
+  -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
-  -apply_ndr none
+  -apply_ndr none {*}$options
 
 # Wide leaves split by location, each part's buffer at its sinks' centre
 source $::env(FLOW_DIR)/scripts/clock_leaf_split.tcl
@@ -77,12 +85,15 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------------------
 # SRAM clock taps
 # ---------------------------------------------------------------------------
-# Each SRAM's flat 50 ps hold on its inputs is met mostly by clocking the
-# SRAM ahead of the registers that drive it. A buffer placed at the SRAM's
-# clock pin is hung on the net of the SRAM's own (ungated) tree that brings
-# the pin nearest the mean arrival of those registers less CTS_SRAM_LEAD_PS.
-# Leaf nets arrive too late once the SRAM's pin load and wire are on them, so
-# the taps come from the levels above.
+# Each SRAM's flat 50 ps hold on its inputs is met by clocking the SRAM ahead
+# of the registers that drive it. The lead must hold at FF, where the tree is
+# about 40% faster while the hold is not, so a tap is judged by the timed
+# hold on the SRAM's inputs at both corners, not by its lead at SS. A buffer
+# placed at the SRAM's clock pin is hung on a net of the SRAM's own
+# (ungated) tree. Candidates are ranked by an estimate against the input
+# registers' mean arrival less CTS_SRAM_LEAD_PS at SS; the best few are then
+# timed, and the latest one whose inputs and read data meet the hold margin
+# is kept, so that write setup keeps what it can.
 proc driver_iterm {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -153,7 +164,34 @@ proc tree_nets {root} {
   return $nets
 }
 
+# Signal pins of an SRAM by direction
+proc sram_pins {inst direction} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [$iterm getMTerm] eq [[$inst getMaster] findMTerm $::env(CTS_SRAM_CLOCK_PIN)]} {
+      continue
+    }
+    if {($direction eq "in" && [$iterm isInputSignal]) || ($direction eq "out" && [$iterm isOutputSignal])} {
+      lappend pins [get_pins [pin_name $iterm]]
+    }
+  }
+  return $pins
+}
+
+# Worst slack through a set of pins
+proc pins_slack {pins property} {
+  set worst Inf
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 set lead   [expr {double($::env(CTS_SRAM_LEAD_PS))}]
+set margin [expr {double($::env(CTS_SRAM_HOLD_MARGIN))}]
 set dbu    [$block getDbUnitsPerMicron]
 set master [[ord::get_db] findMaster $::env(CTS_SRAM_TAP_BUFFER)]
 set index  0
@@ -168,6 +206,8 @@ dict for {inst root} $sram_nets {
   set clock_iterm [$inst findITerm $::env(CTS_SRAM_CLOCK_PIN)]
   set clock_pin [pin_name $clock_iterm]
   lassign [$clock_iterm getAvgXY] -> px py
+  set inputs  [sram_pins $inst in]
+  set outputs [sram_pins $inst out]
 
   # Tap buffer just outside the pin edge, legalized later
   set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
@@ -200,42 +240,98 @@ dict for {inst root} $sram_nets {
     }
     set estimate [expr {[arrival_ps [pin_name $driver]] + $::env(CTS_SRAM_WIRE_PS_UM) * $distance +
                         $::env(CTS_SRAM_BUFFER_PS)}]
-    lappend ranked [list [expr {abs($estimate - $target)}] $net]
+    lappend ranked [list $estimate $net]
   }
 
-  # The best few timed on the pin. The estimate of a changed net is not
-  # updated in place, so the parasitics are estimated again for each.
-  set best ""
-  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$::env(CTS_SRAM_TRIES) - 1}]] {
-    set net [lindex $candidate 1]
+  # The best few timed on the SRAM's pins, each chosen by the estimate
+  # corrected with the mean error of those timed before it. The estimate of
+  # a changed net is not updated in place, so the parasitics are estimated
+  # again for each.
+  set timed {}
+  set errors {}
+  for {set try 0} {$try < $::env(CTS_SRAM_TRIES) && [llength $ranked]} {incr try} {
+    set correction [expr {[llength $errors] ? [tcl::mathop::+ {*}$errors] / [llength $errors] : 0.0}]
+    set best_index 0
+    set best_error Inf
+    set index 0
+    foreach candidate $ranked {
+      set error [expr {abs([lindex $candidate 0] + $correction - $target)}]
+      if {$error < $best_error} {
+        set best_index $index
+        set best_error $error
+      }
+      incr index
+    }
+    lassign [lindex $ranked $best_index] estimate net
+    set ranked [lreplace $ranked $best_index $best_index]
     $input connect $net
     estimate_parasitics -placement
     set arrival [arrival_ps $clock_pin]
-    set error [expr {abs($arrival - $target)}]
-    puts [format "sram tap: %s on %s arrives %.1f ps, target %.1f" $clock_pin [$net getName] $arrival $target]
+    lappend errors [expr {$arrival - $estimate}]
+    set hold [expr {min([pins_slack $inputs slack_min], [pins_slack $outputs slack_min])}]
+    set setup [pins_slack $inputs slack_max]
+    puts [format "sram tap: %s on %s arrives %.1f ps, target %.1f, hold %.1f, write setup %.1f" \
+            $clock_pin [$net getName] $arrival $target $hold $setup]
     $input disconnect
-    if {$best eq "" || $error < [lindex $best 0]} {
-      set best [list $error $net]
+    lappend timed [list $hold $setup $net]
+  }
+  if {![llength $timed]} {
+    error "cts: no tree net within $::env(CTS_SRAM_TAP_RADIUS) um of $clock_pin"
+  }
+  set best ""
+  foreach item $timed {
+    lassign $item hold setup
+    if {$hold >= $margin && ($best eq "" || $setup > [lindex $best 1])} {
+      set best $item
     }
   }
   if {$best eq ""} {
-    error "cts: no tree net within $::env(CTS_SRAM_TAP_RADIUS) um of $clock_pin"
+    set best [lindex [lsort -real -decreasing -index 0 $timed] 0]
   }
-  $input connect [lindex $best 1]
-  lappend sram_rows [list [$inst getName] [llength $registers] $target [[lindex $best 1] getName]]
+  $input connect [lindex $best 2]
+  lappend sram_rows [list [$inst getName] [llength $registers] $registers [[lindex $best 2] getName] $inputs $outputs]
 }
 estimate_parasitics -placement
 
-# Record of the taps: arrivals at SS against the input registers' mean
+# Record of the taps: the SRAM clock's lead over its input registers' mean
+# arrival, late at SS and early at FF, hold on the inputs and the read data
+# (worst of both corners, derated), and write setup at SS
+proc mean_arrival {pins property} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] $property]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
 set fh [open $out/sram_clock.rpt w]
-puts $fh [format "%-36s %9s %10s %10s %9s  %s" sram registers reg_mean sram_clk lead_ps net]
+puts $fh [format "%-36s %9s %8s %8s %9s %9s %9s  %s" sram registers lead_ss lead_ff hold_in hold_read \
+            setup_in net]
 foreach row $sram_rows {
-  lassign $row name count target net
-  set arrival [arrival_ps $name/$::env(CTS_SRAM_CLOCK_PIN)]
-  set mean [expr {$target + $lead}]
-  puts $fh [format "%-36s %9d %10.1f %10.1f %9.1f  %s" $name $count $mean $arrival [expr {$mean - $arrival}] $net]
+  lassign $row name count registers net inputs outputs
+  set clock_pin $name/$::env(CTS_SRAM_CLOCK_PIN)
+  puts $fh [format "%-36s %9d %8.1f %8.1f %9.1f %9.1f %9.1f  %s" $name $count \
+              [expr {[mean_arrival $registers arrival_max_rise] - [arrival_ps $clock_pin]}] \
+              [expr {[mean_arrival $registers arrival_min_rise] - [get_property [get_pins $clock_pin] arrival_min_rise]}] \
+              [pins_slack $inputs slack_min] [pins_slack $outputs slack_min] [pins_slack $inputs slack_max] $net]
 }
 close $fh
+write_db $out/$::env(DESIGN_NAME)_cts_tree.odb
+
+# ---------------------------------------------------------------------------
+# Scan chains along the trees
+# ---------------------------------------------------------------------------
+# Chains stitched by placement join registers on different leaves, whose
+# arrivals differ by up to 120 ps, and each such link needed hold cells in
+# release 1.0. They are stitched again leaf by leaf in tree order before
+# any hold repair.
+set ::restitch_old_file   $::env(BUILD_DIR)/place/scan_chains.txt
+set ::restitch_chain_file $out/scan_chains.txt
+set ::restitch_margin     $::env(CTS_SCAN_LINK_MARGIN)
+set ::restitch_report     $out/scan_links.rpt
+set chains [restitch::run]
+estimate_parasitics -placement
+restitch::report $chains
 
 # ---------------------------------------------------------------------------
 # Repair with the tree in place
@@ -250,7 +346,7 @@ estimate_parasitics -placement
 
 repair_design -slew_margin $::env(PLACE_SLEW_MARGIN) -cap_margin $::env(PLACE_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer"
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+repair_hold $::env(CTS_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 check_macros
@@ -268,3 +364,5 @@ estimate_parasitics -placement
 section $out/clock.rpt "cts: clock skew at SS" {report_clock_skew -scenes ss -digits 1}
 section $out/clock.rpt "cts: clock skew at FF" {report_clock_skew -scenes ff -digits 1}
 report_stage cts $out
+report_hold_cells $out/metrics
+report_clock_network $out/metrics

@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/scripts/setup.tcl
 source $::env(FLOW_DIR)/scripts/clock_libs.tcl
+source $::env(FLOW_DIR)/scripts/repair_hold.tcl
 source $::env(FLOW_DIR)/scripts/report.tcl
 
 read_db $::env(BUILD_DIR)/route/$::env(DESIGN_NAME)_route.odb
@@ -105,7 +106,7 @@ if {$hold_before < $::env(ECO_HOLD_MARGIN) || [llength $marked]} {
     -clock $::env(ROUTE_MIN_CLOCK_LAYER)-$::env(ROUTE_MAX_LAYER)
   set_global_routing_layer_adjustment $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) $::env(ROUTE_ADJUST)
   global_route -start_incremental
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  repair_hold $::env(ECO_HOLD_MARGIN)
   detailed_placement
   global_route -end_incremental
 
@@ -132,3 +133,4 @@ if {$hold_before < $::env(ECO_HOLD_MARGIN) || [llength $marked]} {
 # ---------------------------------------------------------------------------
 write_db $out/$::env(DESIGN_NAME)_eco.odb
 report_stage eco $out
+report_hold_cells $out/metrics

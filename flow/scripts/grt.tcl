@@ -4,6 +4,8 @@
 
 source $::env(FLOW_DIR)/scripts/setup.tcl
 source $::env(FLOW_DIR)/scripts/clock_libs.tcl
+source $::env(FLOW_DIR)/scripts/repair_hold.tcl
+source $::env(FLOW_DIR)/scripts/clock_report.tcl
 source $::env(FLOW_DIR)/scripts/report.tcl
 
 read_db $::env(BUILD_DIR)/cts/$::env(DESIGN_NAME)_cts.odb
@@ -39,7 +41,7 @@ report_stage grt_before_repair $out
 global_route -start_incremental
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -sequence "unbuffer,vt_swap,sizeup,swap,buffer"
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
+repair_hold $::env(GRT_HOLD_MARGIN)
 detailed_placement
 
 # Overflow left by the repair's cells is written out and read before the
@@ -60,3 +62,5 @@ write_guides $out/$::env(DESIGN_NAME)_grt.guide
 
 estimate_parasitics -global_routing
 report_stage grt $out
+report_hold_cells $out/metrics
+report_clock_network $out/metrics

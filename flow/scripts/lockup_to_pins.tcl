@@ -7,10 +7,10 @@ set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 set inset [expr {round(2.0 * $dbu)}]
 
-# Flops of each clock, from the placement's chain file
+# Flops of each clock, from the tree stage's chain file
 set flops_of {}
 set clock_of {}
-set fh [open $::env(BUILD_DIR)/place/scan_chains.txt]
+set fh [open $::env(BUILD_DIR)/cts/scan_chains.txt]
 foreach line [split [read $fh] "\n"] {
   if {[regexp {^chain (\d+) (\S+) } $line -> chain clock]} {
     dict set clock_of $chain $clock
