@@ -309,8 +309,9 @@ proc restitch::run {} {
   }
 
   # Buffers left with no load after the move go through the resizer, which
-  # keeps the timer's view of the netlist in step. Each round frees the
-  # buffers ahead of those it removed. A name list is never empty here:
+  # keeps the timer's view of the netlist in step. It stops on parasitics
+  # left stale by the moves (EST-0104), so they are estimated again first.
+  # Each round frees the buffers ahead of those it removed. A name list is never empty here:
   # remove_buffers without names strips every buffer in the block.
   set dropped 0
   set tried {}
@@ -339,6 +340,7 @@ proc restitch::run {} {
     if {![llength $names]} {
       break
     }
+    estimate_parasitics -placement
     remove_buffers {*}$names
     incr dropped [llength $names]
   }
