@@ -6,7 +6,7 @@
 Design review findings
 =========================
 
-:Revision: 1.0 (release 1.0)
+:Revision: 1.1 (release 1.1 in progress)
 
 1 First review
 ==============

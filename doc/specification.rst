@@ -6,7 +6,7 @@
 Boninite-DPD macro specification
 ==================================
 
-:Revision: 1.0 (release 1.0)
+:Revision: 1.1 (release 1.1 in progress)
 
 1 Overview
 ==========
@@ -552,15 +552,16 @@ core_clk enters at the middle of the north edge, over the gap between matrix
 banks B0 and A1, and its tree is built from the middle of the register cloud
 on M5 and above. It must reach every register and SRAM clock pin within
 350 ps at SS, counted from the clock pin. The SRAM clock pins are taken off
-the macro tree and hung on the register tree about 50 ps ahead of their input
-registers, which the write paths' setup slack allows, and hold buffers cover
-the rest of the SRAMs' 50 ps hold. ring_clk feeds a small tree in the ring
+the macro tree and hung on the register tree far enough ahead of their input
+registers that the SRAMs' 50 ps hold is met at FF as well as at SS, which the
+write paths' setup slack allows. ring_clk feeds a small tree in the ring
 logic. Flip-flops are LVT and the clock buffers SLVT. SLVT is otherwise used
 only where timing repair needs it, at most 32% of the cells.
 
-Each SRAM's clock pin is driven by a BUFx12 beside the pin, hung on the tree
-net that brings the pin closest to 50 ps ahead of its input registers' mean
-arrival. The tree is built of BUFx12f to BUFx24 in clusters of at most 40
+Each SRAM's clock pin is driven by a BUFx12 beside the pin, hung on a net
+of the ungated tree within 250 um. Of the nets tried, the one kept is the
+latest whose timed hold on the SRAM's inputs and read data reaches 10 ps at
+both corners. The tree is built of BUFx12f to BUFx24 in clusters of at most 40
 sinks within 60 um, with clock wires on M5. The seven core-clock lockup
 latches stand beside their scan_out pins on a BUFx6f of their own. The clock
 figures of the current build at SS are given in the run records.
@@ -577,5 +578,17 @@ is built, every leaf of 12 sinks or more whose sinks' box has a
 half-perimeter over 45 um is split at the median of its longer side until
 each part fits; each part gets a copy of the leaf buffer at its sinks'
 centre, on the same branch net. Then a last-level branch buffer that stands
-more than 30 um from the centre of its leaf buffers is moved there.
+more than 30 um from the centre of its leaf buffers and clock gates is moved
+there.
+
+The scan chains are stitched by placement for global placement and stitched
+again once the trees stand, before any hold repair. Each clock's flops are
+taken leaf by leaf in depth-first tree order, the latest branch first, so that
+consecutive leaves share their lowest common buffer and a link runs from a
+later clock arrival to an earlier one where it can. Within a leaf the chain
+enters at the earliest clock pin, leaves at the latest and follows placement
+between them. The sequence is cut into the clock's chains by length (2,197
+flops for each core_clk chain, 363 for ring_clk), and a synchronizer's first
+stage never ends a chain. Hold repair uses the kit's hold buffers
+(HB1xp67 to HB4xp67), which give more delay per area than BUFx2.
 
