@@ -143,8 +143,11 @@ include flow/row.mk
 # check against the macro's sign-off run and the hand-off folder. Every step
 # runs; any failure fails the target at the end. RELEASE=1 applies the
 # sign-off command's release bars at both levels (make signoff RELEASE=1).
+# RECORD=1 has both sign-off runs write their figures to runs/signoff.csv,
+# for a release whose figures moved from the recorded ones.
 RELEASE      ?=
-SIGNOFF_ARGS  = -j $(THREADS) $(if $(RELEASE),--release)
+RECORD       ?=
+SIGNOFF_ARGS  = -j $(THREADS) $(if $(RELEASE),--release) $(if $(RECORD),--record)
 
 signoff: $(GDS) views
 	@status=0; \

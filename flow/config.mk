@@ -209,10 +209,13 @@ export DRT_SEED              = 42
 # ECO on the routed macro
 # ---------------------------------------------------------------------------
 # Rounds of LVT-to-SLVT swaps, each over the worst failing paths
-export ECO_ROUNDS            = 4
-# Slack at SS that the swaps aim for, in ps (sign-off read 6.1 ps less than
-# the flow on run 12)
-export ECO_SETUP_TARGET      = 10
+export ECO_ROUNDS            = 6
+# Slack at SS that the swaps aim for, in ps, on the route stage's SPEF.
+# Sign-off read 6.1 ps less than the flow on run 12; on run 23 the swaps
+# reached +13.4 ps, and the wires drawn again after the hold repair left
+# +8.4 ps at the final stage and at sign-off, so the aim leaves room for a
+# loss of 10 ps against the release's +10 ps.
+export ECO_SETUP_TARGET      = 20
 # Hold margin at FF of the hold repair on the routed macro, in ps. Flat
 # timing of the row read hold inside a macro up to 6 ps worse than alone.
 export ECO_HOLD_MARGIN       = 10
