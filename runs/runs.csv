@@ -23,3 +23,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,note,record
 20,final,11.7,0.0,3.2,0,0,17379.5,61.6,make signoff THREADS=8 on an empty build of commit d182a27 (lane-count guard; synthesized netlist byte-identical): same figures as run 17 at every stage; SIGNOFF PASS at both levels; DRC also passes with --seed 2 3 and 4 (macro) and --seed 2 (row),"Run 20, sign-off with the lane-count guard"
 21,final,11.7,0.0,3.2,0,0,17379.5,61.6,release run: make signoff RELEASE=1 THREADS=8 on an empty build of commit 518851b; same figures as run 20 at every stage; SIGNOFF PASS with --release at both levels and both macro goals met; own checks; views; row flat timing; hand-off SDC check (within 0.001 ps) and make handoff pass,"Run 21, release run"
 22,census,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"reads run 21's build only: 13,119 hold cells (BUFx2, 956.4 um2) of which 10,092 on scan links alone and 1,140 scan and functional; the ECO added 1,490 against its logged 591 because the repair resets its count on each roll-back; core_clk sinks spread 118.4 ps at SS; hold cells draw 0.500 mW of 65.438","Run 22, hold cells of release 1.0 by stage and cause"
+23,final,8.4,n/a,2.4,0,0,16600.4,n/a,"release 1.1 flow: make signoff RELEASE=1 THREADS=8 on an empty build of commit 55b903c; 1,499 hold cells (153.0 um2); SIGNOFF FAIL on record only (cell area and wire length moved), own checks pass, row flat func -1.8 ps; power 65.249 mW; build folder lost with the machine","Run 23, release 1.1 flow from an empty build"

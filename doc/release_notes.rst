@@ -1,0 +1,204 @@
+.. ===========================================================================
+.. release_notes.rst  Releases of the macro and their limits
+.. ===========================================================================
+
+===============
+Release notes
+===============
+
+:Revision: 1.1 (release 1.1 in progress)
+
+Each release of the macro ``boninite_dpd`` is built by one release run from
+one commit, with an empty build folder. The sections below give what each
+release contains, how it was signed off and what it leaves unchecked.
+
+1 Release 1.0
+=============
+
+1.1 Signed off
+--------------
+
+Release 1.0 is the macro ``boninite_dpd`` (level dpd) and the two-instance
+row (level row) built by run 21: ``make signoff RELEASE=1 THREADS=8`` on a
+fresh clone of commit 518851b with an empty build folder (run record "Run
+21, release run"). The sign-off command ran with ``--release`` at both
+levels and gave SIGNOFF PASS at both, with the macro's two goals met: at
+most 1,150 cycles between update starts (1,067) and the die area of the
+fixed outline, 45,201 to 45,202 um2 (45,201.8). In the same run the project's own
+checks (floorplan, scan shift through every chain, four-state reset,
+insertion, SLVT share), the views check, the row's flat timing in func,
+shift and capture, and the hand-off SDC check passed, and ``make handoff``
+wrote the hand-off folder.
+
+1.2 Items at release
+--------------------
+
+The state of each item at release 1.0 is listed below.
+
+=======================================  ==================================
+Item                                     State
+=======================================  ==================================
+Specification, interface, review table   Closed, revision 1.0
+Reference model and bench case files     Closed (60 model tests pass)
+RTL of every unit, one top at full size  Closed and frozen at LANES = 2;
+                                         any other LANES stops elaboration
+                                         (commit d182a27, synthesized
+                                         netlist unchanged)
+Lane count                               Closed at LANES = 2: the
+                                         specification (section 2.5) fixes
+                                         it with its reason, and the
+                                         planned size is the synthesized
+                                         count (section 5.1; record "Lane
+                                         count after trial synthesis",
+                                         section 5)
+Top-level testbench, twelve runs         Closed, all pass
+Mutants                                  Closed: run 21's default draw
+                                         catches 29 of 30 (control 19 of
+                                         20); on the same RTL --seed 1
+                                         caught 26 of 30 (19 of 20) and
+                                         --seed 2 28 of 30 (16 of 20); bars
+                                         26 and 14.
+                                         Every survivor is argued in the
+                                         verification plan to be unseen at
+                                         any output or equivalent, by
+                                         reasoning that the sign-off's
+                                         proof left undecided. --seed 1
+                                         meets its bar with no margin
+Coverage                                 Passes, in CI since the freeze
+Row RTL and its own bench                Closed: seven runs pass; on run
+                                         17's netlist the default draw
+                                         catches 28 of 30 (control 20 of
+                                         20), --seed 1 29 of 30 (19 of 20)
+                                         and --seed 2 29 of 30 (17 of 20);
+                                         every survivor is argued unseen
+                                         in the verification plan
+Synthesis, floorplan, grid, placement    Closed; the rtl check proves the
+                                         synthesized netlist in full
+Outline                                  Closed: 300.672 x 150.336 um, a
+                                         goal of the macro's limits, met
+                                         on run 21
+Scan chains and lockup latches           Stitched at placement, latches
+                                         moved to their pins at global
+                                         route on a buffer of their own
+Four-state reset simulation              Passes on run 21's final netlist
+Clock trees                              Closed: SLVT trees in 40-sink
+                                         clusters, clock gates copied by
+                                         location, wide leaves split;
+                                         insertion 308.5 ps from the clock
+                                         pin on run 21 (limit 350); no
+                                         clock pin over the slew limit
+Routing, ECO, fill, GDS                  Closed: runs 16, 17 and 19 to 21
+                                         route without a marker (0.192 um
+                                         gap between the capture banks);
+                                         the ECO routes every net again
+Full sign-off of the macro               Closed: run 21, SIGNOFF PASS with
+                                         the release bars; run 17's
+                                         figures recorded in
+                                         ``runs/signoff.csv``
+Hand-off views (LEF, Liberty)            Closed: on run 21 all three
+                                         corners agree within 0.88 ps
+Hand-off SDCs and hand-off folder        Closed: run 21's SDCs give the
+                                         sign-off slacks of every mode
+                                         within 1 ps; ``make handoff``
+                                         gathers 18 files with checksums
+Row flow and row sign-off                Closed: run 21's row, SIGNOFF PASS
+                                         with the release bars; figures
+                                         recorded in ``runs/signoff.csv``
+Flat timing of the row                   Passes in every mode on run 21
+                                         (setup +11.7 ps at SS, hold
+                                         +5.6 ps at FF)
+=======================================  ==================================
+
+
+1.3 Hand-off files
+------------------
+
+``make handoff`` writes ``build/dpd/handoff/``: the GDS, the LEF abstract,
+the Liberty models at SS, TT and FF with their register arrival files, the
+netlist with and without supply pins, the SPEF of each corner, the SDCs of
+the modes func, shift and capture, ``BUILD`` (commit and tools) and
+``SHA256SUMS``. The interface document lists each file and the target that
+builds it (interface, sections 8 and 9). Clock insertion counts from the
+clock pin: the constraints' driving cell on the clock pins stands for the
+chip's last tree buffer.
+
+1.4 Known limits
+----------------
+
+* DRC ran on sampled windows of 10 um, as the sign-off command draws them.
+  On the macro, the default draw (runs 20 and 21) and ``--seed 2`` to 8 on
+  run 20's GDS, whose layout equals run 21's, each covered 100 of the 496
+  windows, and together 322 distinct windows, 65% of the die. On the row,
+  the default draw (runs 20 and 21) and run 20's ``--seed 2`` each covered
+  227 of the 1,134 windows, and together 382 distinct windows, 34%
+  (``scripts/drc_windows.py``, which names each window by the centre of its
+  shapes; it merges two windows into one in each row draw, so the row's
+  count may be low by one or two). The ``--seed 1`` draws of run 17 passed
+  too, but their window files are gone and are not counted. The rest of
+  each die was not checked by the deck (run record "Run 21, release run",
+  section 4).
+* The SRAMs have typical timing views only. Every path that touches an SRAM
+  is an estimate, taken with a 10% derate instead of slow and fast views;
+  their power is only what their Liberty states, so the power figure and
+  the IR drop are estimates too.
+* Mutant survivors: run 21's default draws leave survivors 30 and 99 on the
+  macro and 2 and 22 on the row. Each is argued unseen at any output or
+  equivalent in the verification plan, by reasoning only: the sign-off's
+  proof left them undecided. The macro's ``--seed 1`` draw meets its bar
+  with no margin.
+* Hold buffers: the tree stage inserts 10,608 hold buffers, global route
+  1,021 and the ECO 591 (run 21's logs). The final database holds 13,119
+  instances named as hold buffers, all BUFx2, 956.4 um2 or 5.6% of the
+  17,217.8 um2 of cell area. Run 22 later counted them by cause (10,092 on
+  scan links alone) and traced the 899 beyond the logs' count to the ECO,
+  whose repair restarts its count each time it takes an insertion back (run
+  record "Run 22, hold cells of release 1.0 by stage and cause").
+* The macro's bench check takes about 40 s when the flow loads the machine,
+  near its time budget.
+* The sign-off's notes list what its checks leave out: LVS traces the GDS's
+  metal to the cells' pins without device extraction (the kit has no LVS
+  deck), the kit has no antenna rules, power leaves out glitches, IR drop is
+  static with ideal supplies, one set of RC rules serves the slow and the
+  fast corner, and equivalence is proved with scan_en = 0 only.
+
+
+2 Release 1.1
+=============
+
+2.1 Changes
+-----------
+
+Release 1.1 removes release 1.0's hold buffers at their cause. The RTL, the
+synthesized netlist, the outline, the pins and the port budgets are those of
+release 1.0, and the testbenches are locked as they were. The flow changes
+are listed below (specification, section 5.2).
+
+* The scan chains are stitched again once the clock trees stand, before any
+  hold repair, leaf by leaf in depth-first tree order. On run 21's tree the
+  links whose hold slack falls short of the margin before repair drop from
+  6,385 to about 20 (the tree stage's scan link report).
+* Each SRAM's clock tap is chosen by the timed hold on the SRAM's inputs and
+  read data at both corners, no longer by a lead at SS alone.
+* Hold repair at every stage uses the kit's hold buffers, HB1xp67 to
+  HB4xp67, which give up to twice the delay per area of BUFx2 at FF.
+* A last-level branch buffer moves to the centre of its leaves when its
+  loads include clock gates and the tree builder's dummy loads as well.
+* The chain definition is traced from the final database, handed off and
+  read by the project's checks, and the scan trace holds every link of the
+  final netlist to it.
+* The GDS is written with zero dates, so that one layout gives the same
+  hand-off checksums in every build.
+
+2.2 State
+---------
+
+Release 1.1 is not released yet. Its first build, run 23 on commit 55b903c
+(run record "Run 23, release 1.1 flow from an empty build"), met the
+targets on hold cells (153.0 um2, 1,499 cells), cell area (16,439 um2),
+hold, insertion (314.8 ps) and the unchanged outline, pins and netlist. It
+missed setup (+8.4 ps on the macro, -1.8 ps in the row's flat timing in
+func) and power (65.249 mW against 64.9), and the macro's sign-off failed
+its record check, as the cell area and the wire length moved from release
+1.0's recorded figures. Release 1.0's known limits (section 1.4) hold for
+the flow of release 1.1 as well, except the hold-buffer item, which its
+run records replace.
