@@ -76,7 +76,7 @@ endef
 $(eval $(call openroad_stage,floorplan,$(SYNTH_NETLIST)))
 $(eval $(call openroad_stage,pdn,$(BUILD_DIR)/floorplan/$(DESIGN_NAME)_floorplan.odb))
 $(eval $(call openroad_stage,place,$(BUILD_DIR)/pdn/$(DESIGN_NAME)_pdn.odb))
-$(eval $(call openroad_stage,cts,$(BUILD_DIR)/place/$(DESIGN_NAME)_place.odb,flow/scripts/clock_libs.tcl flow/scripts/repair_hold.tcl flow/scripts/clock_report.tcl flow/scripts/icg_clone.tcl flow/scripts/clock_leaf_split.tcl flow/scripts/clock_branch_move.tcl flow/scripts/scan_restitch.tcl))
+$(eval $(call openroad_stage,cts,$(BUILD_DIR)/place/$(DESIGN_NAME)_place.odb,flow/scripts/clock_libs.tcl flow/scripts/repair_hold.tcl flow/scripts/clock_report.tcl flow/scripts/icg_clone.tcl flow/scripts/clock_leaf_split.tcl flow/scripts/clock_branch_move.tcl flow/scripts/clock_leaf_size.tcl flow/scripts/scan_restitch.tcl))
 $(eval $(call openroad_stage,grt,$(BUILD_DIR)/cts/$(DESIGN_NAME)_cts.odb,flow/scripts/clock_libs.tcl flow/scripts/repair_hold.tcl flow/scripts/clock_report.tcl flow/scripts/lockup_to_pins.tcl))
 $(eval $(call openroad_stage,route,$(BUILD_DIR)/grt/$(DESIGN_NAME)_grt.odb,flow/scripts/clock_libs.tcl flow/scripts/via_resistance.tcl))
 $(eval $(call openroad_stage,eco,$(BUILD_DIR)/route/$(DESIGN_NAME)_route.odb,flow/scripts/clock_libs.tcl flow/scripts/repair_hold.tcl))

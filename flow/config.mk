@@ -137,6 +137,9 @@ export CTS_BUFFERS           = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_
 # read up to 52.6 ps of clock pin slew at TT on BUFx24, against 60.
 export CTS_LEAF_BUFFER       = BUFx24_ASAP7_75t_SL
 export CTS_DUMMY_LOADS       = 1
+# Leaf buffers are then sized to their sinks: at most 16 on BUFx12f, at
+# most 24 on BUFx16f, more on the leaf buffer (clock_leaf_size.tcl)
+export CTS_LEAF_SIZES        = 16 BUFx12f_ASAP7_75t_SL 24 BUFx16f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE      = 40
 export CTS_CLUSTER_DIAMETER  = 60
 export CTS_BUFFER_DISTANCE   = 60

@@ -78,6 +78,10 @@ split_clock_leaves $::env(CTS_LEAF_MAX_SPAN) $::env(CTS_LEAF_MIN_SINKS) $out/clo
 # the leaves' copies counted
 source $::env(FLOW_DIR)/scripts/clock_branch_move.tcl
 move_clock_branches $::env(CTS_BRANCH_MAX_OFFSET) $out/clock_branch_move.rpt
+
+# Leaf buffers sized to their sinks, the lighter gated leaves above all
+source $::env(FLOW_DIR)/scripts/clock_leaf_size.tcl
+size_clock_leaves $::env(CTS_LEAF_SIZES) $out/clock_leaf_size.rpt
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
