@@ -143,8 +143,9 @@ include flow/row.mk
 # check against the macro's sign-off run and the hand-off folder. Every step
 # runs; any failure fails the target at the end. RELEASE=1 applies the
 # sign-off command's release bars at both levels (make signoff RELEASE=1).
-# RECORD=1 has both sign-off runs write their figures to runs/signoff.csv,
-# for a release whose figures moved from the recorded ones.
+# RECORD=1 has both sign-off runs write their figures to runs/signoff.csv.
+# The sign-off command refuses it beside RELEASE=1, since a release compares
+# its figures with the record: write the record in a run of its own first.
 RELEASE      ?=
 RECORD       ?=
 SIGNOFF_ARGS  = -j $(THREADS) $(if $(RELEASE),--release) $(if $(RECORD),--record)

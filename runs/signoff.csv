@@ -1,29 +1,29 @@
 name,figure,value
 dpd,bench_turnaround_cycles,27
 dpd,bench_update_cycles,1067
-dpd,cell_area_um2,17217.8
+dpd,cell_area_um2,16243.3
 dpd,core_area_um2,44167.8
 dpd,die_area_um2,45201.8
 dpd,excepted_endpoints,34018
 dpd,exceptions,21
-dpd,hold_slack_ns,0.003235
+dpd,hold_slack_ns,0.006502
 dpd,max_delays_ns,16.1765
 dpd,period_ns,1.17647
-dpd,power_mw,65.441
-dpd,setup_slack_ns,0.011674
+dpd,power_mw,63.9813
+dpd,setup_slack_ns,0.019465
 dpd,synth_cells,101205
 dpd,timed_endpoints,114127
-dpd,wire_length_um,616296
+dpd,wire_length_um,669196
 row,cell_area_um2,31.0554
 row,core_area_um2,104612
 row,die_area_um2,106420
 row,excepted_endpoints,22
 row,exceptions,11
-row,hold_slack_ns,0.021819
+row,hold_slack_ns,0.027207
 row,max_delays_ns,6.17647
 row,period_ns,1.17647
-row,power_mw,131.045
-row,setup_slack_ns,0.044063
+row,power_mw,128.127
+row,setup_slack_ns,0.082732
 row,synth_cells,0
 row,timed_endpoints,931
 row,wire_length_um,4543.36
