@@ -188,17 +188,35 @@ are listed below (specification, section 5.2).
   final netlist to it.
 * The GDS is written with zero dates, so that one layout gives the same
   hand-off checksums in every build.
+* Every clock tree buffer that drives only sinks is sized to them after
+  the tree is built: at most 16 sinks on BUFx12f, at most 24 on BUFx16f,
+  the rest on BUFx24. On run 25 this moved 978 of 1,571 tree buffers,
+  took the clock cells from 783.7 to 613.7 um2 and the power from
+  65.254 mW (run 24) to 63.981 mW.
+* The ECO's SLVT swaps aim at +20 ps on the route stage's SPEF, since the
+  wires drawn again after the ECO's hold repair took up to 5 ps (run 23).
+
+The synthesized netlist is byte-identical to release 1.0's (SHA-256
+193a1387...), and the floorplan and grid scripts, the constraints, the
+design settings and the RTL are those of commit 518851b.
 
 2.2 State
 ---------
 
-Release 1.1 is not released yet. Its first build, run 23 on commit 55b903c
-(run record "Run 23, release 1.1 flow from an empty build"), met the
-targets on hold cells (153.0 um2, 1,499 cells), cell area (16,439 um2),
-hold, insertion (314.8 ps) and the unchanged outline, pins and netlist. It
-missed setup (+8.4 ps on the macro, -1.8 ps in the row's flat timing in
-func) and power (65.249 mW against 64.9), and the macro's sign-off failed
-its record check, as the cell area and the wire length moved from release
-1.0's recorded figures. Release 1.0's known limits (section 1.4) hold for
-the flow of release 1.1 as well, except the hold-buffer item, which its
-run records replace.
+Release 1.1 is not released yet. Run 25 (commit 766eed1) met every target
+of release 1.1 on its build, and the sign-off runs made on that build with
+``--record`` gave SIGNOFF PASS at both levels (run record "Runs 24 and 25,
+setup aim and clock leaf sizing"). Commit a75c571 holds that record; its
+release run, run 26, is in progress. Release 1.0's known limits (section
+1.4) hold for release 1.1's flow as well, except the hold-buffer item,
+which the run records replace. Two more are release 1.1's own:
+
+* The row's reset input to each instance's reset synchronizer in func mode
+  keeps a margin that depends on the hold padding that the macro's repair
+  puts on that input: run 24 missed the row's one-period bound by 1.8 ps
+  with two HB4xp67 there, run 25 kept +87.1 ps with one. The flow allows
+  170 ps for the row on this pin, less than the row's buffers and its later
+  register arrival add today.
+* The tree stage's scan link report is written before the constraints are
+  read again with the tree, so its input links from the scan_in ports read
+  short; the links between registers are timed with the tree in place.

@@ -579,7 +579,10 @@ half-perimeter over 45 um is split at the median of its longer side until
 each part fits; each part gets a copy of the leaf buffer at its sinks'
 centre, on the same branch net. Then a last-level branch buffer that stands
 more than 30 um from the centre of its leaf buffers and clock gates is moved
-there.
+there. Last, every tree buffer that drives only sinks is sized to them:
+at most 16 sinks on a BUFx12f, at most 24 on a BUFx16f, more on the
+BUFx24 that the builder puts at every leaf. Most leaves below a clock gate
+hold about ten sinks; the clock pin slew at TT stays within its 60 ps.
 
 The scan chains are stitched by placement for global placement and stitched
 again once the trees stand, before any hold repair. Each clock's flops are

@@ -24,3 +24,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,note,record
 21,final,11.7,0.0,3.2,0,0,17379.5,61.6,release run: make signoff RELEASE=1 THREADS=8 on an empty build of commit 518851b; same figures as run 20 at every stage; SIGNOFF PASS with --release at both levels and both macro goals met; own checks; views; row flat timing; hand-off SDC check (within 0.001 ps) and make handoff pass,"Run 21, release run"
 22,census,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"reads run 21's build only: 13,119 hold cells (BUFx2, 956.4 um2) of which 10,092 on scan links alone and 1,140 scan and functional; the ECO added 1,490 against its logged 591 because the repair resets its count on each roll-back; core_clk sinks spread 118.4 ps at SS; hold cells draw 0.500 mW of 65.438","Run 22, hold cells of release 1.0 by stage and cause"
 23,final,8.4,n/a,2.4,0,0,16600.4,n/a,"release 1.1 flow: make signoff RELEASE=1 THREADS=8 on an empty build of commit 55b903c; 1,499 hold cells (153.0 um2); SIGNOFF FAIL on record only (cell area and wire length moved), own checks pass, row flat func -1.8 ps; power 65.249 mW; build folder lost with the machine","Run 23, release 1.1 flow from an empty build"
+24,final,18.9,0.0,2.4,0,0,16600.4,59.8,"make signoff RELEASE=1 RECORD=1 THREADS=8 on an empty build of commit baa4ef9 (ECO aim +20 ps): 1,499 hold cells (153.0 um2); own checks and views pass; row flat func -1.8 ps on the row's reset input to the east synchronizer; sign-off refused --record beside --release; power 65.254 mW (--only power)","Runs 24 and 25, setup aim and clock leaf sizing"
+25,final,19.5,0.0,6.5,0,0,16405.0,59.4,"as run 24 on commit 766eed1 with clock leaf buffers sized to their sinks: 1,288 hold cells (131.5 um2); own checks, views and row flat timing pass; record sign-off runs on its build: SIGNOFF PASS at both levels, setup +19.465 ps, hold +6.502 ps, 63.981 mW, 16,243.3 um2","Runs 24 and 25, setup aim and clock leaf sizing"
