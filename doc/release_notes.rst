@@ -206,8 +206,11 @@ design settings and the RTL are those of commit 518851b.
 Release 1.1 is not released yet. Run 25 (commit 766eed1) met every target
 of release 1.1 on its build, and the sign-off runs made on that build with
 ``--record`` gave SIGNOFF PASS at both levels (run record "Runs 24 and 25,
-setup aim and clock leaf sizing"). Commit a75c571 holds that record; its
-release run, run 26, is in progress. Release 1.0's known limits (section
+setup aim and clock leaf sizing"). Commit a75c571 holds that record. Run
+26, the release run of that commit from a fresh clone and an empty build
+folder, gave run 25's figures at every stage through global route and was
+stopped during the ECO stage, before any sign-off; the release run is
+still to be made. Release 1.0's known limits (section
 1.4) hold for release 1.1's flow as well, except the hold-buffer item,
 which the run records replace. Two more are release 1.1's own:
 

@@ -174,3 +174,13 @@ Run 25 meets every target of release 1.1 on its own build: hold cells
 +19.5 ps on the macro and +21.7 ps in the row's flat timing, hold met,
 insertion 318.3 ps. Its flow is the release's; the release run repeats it
 from the commit that holds its record.
+
+7 Run 26
+========
+
+Run 26 is ``make signoff RELEASE=1 THREADS=8`` on a fresh clone of commit
+a75c571, which holds run 25's record, with an empty build folder, from
+15:55 UTC. Its tree and global-route stages gave run 25's figures exactly
+(1,090 and 1,168 hold cells, 21,463.5 and 22,650.6 fF of clock, WNS +3.3
+and -0.7 ps). It was stopped during the ECO stage at 17:30 UTC, before any
+sign-off, and gave no release result.

@@ -26,3 +26,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,note,record
 23,final,8.4,n/a,2.4,0,0,16600.4,n/a,"release 1.1 flow: make signoff RELEASE=1 THREADS=8 on an empty build of commit 55b903c; 1,499 hold cells (153.0 um2); SIGNOFF FAIL on record only (cell area and wire length moved), own checks pass, row flat func -1.8 ps; power 65.249 mW; build folder lost with the machine","Run 23, release 1.1 flow from an empty build"
 24,final,18.9,0.0,2.4,0,0,16600.4,59.8,"make signoff RELEASE=1 RECORD=1 THREADS=8 on an empty build of commit baa4ef9 (ECO aim +20 ps): 1,499 hold cells (153.0 um2); own checks and views pass; row flat func -1.8 ps on the row's reset input to the east synchronizer; sign-off refused --record beside --release; power 65.254 mW (--only power)","Runs 24 and 25, setup aim and clock leaf sizing"
 25,final,19.5,0.0,6.5,0,0,16405.0,59.4,"as run 24 on commit 766eed1 with clock leaf buffers sized to their sinks: 1,288 hold cells (131.5 um2); own checks, views and row flat timing pass; record sign-off runs on its build: SIGNOFF PASS at both levels, setup +19.465 ps, hold +6.502 ps, 63.981 mW, 16,243.3 um2","Runs 24 and 25, setup aim and clock leaf sizing"
+26,grt,-0.7,-2.2,8.0,0,n/a,16392.7,59.4,"make signoff RELEASE=1 THREADS=8 on an empty build of commit a75c571 (the record of run 25): run 25's figures at every stage through global route (1,090 and 1,168 hold cells, 21,463.5 and 22,650.6 fF of clock); stopped during the ECO stage before any sign-off, no result","Runs 24 and 25, setup aim and clock leaf sizing"
