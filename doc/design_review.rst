@@ -259,3 +259,40 @@ are listed below.
        hold cells draw at the release workload is measured beside it.
      - Run record "Run 22, hold cells of release 1.0 by stage and cause";
        the release run's power figure.
+
+4 Review of the P restart
+=========================
+
+The repair of sustained adaptation changes the arithmetic of the update, so
+it was reviewed against the requirements before the RTL changed. The finding
+and its cover are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - DR-26
+     - With every register at its default, Gaussian reference I and Q at
+       0.16 to 0.22 of full scale rms and a fixed target set, the published
+       sets first approach the target and then diverge. After six blocks 97
+       to 332 of the 1,428 updates are skipped and the residual is 1.5 to 104
+       times the initial error, against 0.0003 to 0.0008 in double
+       precision. The eight orders are so correlated that rounding in 16
+       significant bits makes P indefinite once DELTA_INV's regularization
+       has faded, and P_LIMIT cannot restore definiteness.
+     - high
+     - An update whose alpha is below lambda is skipped and restarts P from
+       delta_inv * I, keeping w, with DELTA_INV taken at the start of each
+       update. In exact arithmetic alpha is at least lambda, so the test
+       fires only on a P that rounding has spoiled. The skipped update takes
+       792 cycles, within the 1,150 between update starts, and the
+       turnaround is unchanged. Adaptation is specified for LAMBDA 0.97 to
+       1.0 and DELTA_INV 1.0 to 10,000.
+     - Model closed-loop tests of at least ten blocks at the defaults, at
+       drive levels 0.1 to 0.35 rms and uniform samples up to +-20,000, and
+       at the corners of the settings; bench run sustain.

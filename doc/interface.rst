@@ -97,7 +97,10 @@ Address    Name             Type   Default     Contents
 0x7F       ID               R      0xD7        identification
 =========  ===============  =====  ==========  ==============================================
 
-TAP7 defaults to 0x4000 (0.5) and TAP0 to TAP6 to zero. The configuration
+Adaptation is specified to track its target with LAMBDA from 0.97 to 1.0,
+LAMBDA_INV the float24 reciprocal of LAMBDA, and DELTA_INV from 1.0 to 10,000
+(specification, section 2.4). TAP7 defaults to 0x4000 (0.5) and TAP0 to TAP6
+to zero. The configuration
 registers are written in the ring domain and reach the core only at the next
 apply. The status registers are the ring-side snapshot, refreshed about every
 four ring cycles and at most eight ring cycles old, and zero after a ring

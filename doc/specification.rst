@@ -155,8 +155,9 @@ cmulc(a, b) = conj(a) b     (fadd(fmul(a.re, b.re), fmul(a.im, b.im)),
                             fsub(fmul(a.re, b.im), fmul(a.im, b.re)))
 ==========================  ==================================================================
 
-One update runs the steps below in this order of rounding. lambda and
-lambda_inv are the working copies taken at the start of the update.
+One update runs the steps below in this order of rounding. lambda,
+lambda_inv and delta_inv are the working copies taken at the start of the
+update.
 
 1. **Pass 1.** For each row i, acc = +0 and then, for j = 0 to 31 in order,
    acc = cadd(acc, cmul(P_ij, u_j)). pi_i is the final acc. During the same
@@ -170,11 +171,21 @@ lambda_inv are the working copies taken at the start of the update.
    fadd(fadd(t_28, t_29), fadd(t_30, t_31))), and
    alpha = fadd(fadd(r, lambda), s). lambda enters last because the P_LIMIT
    test decides its value only at the end of pass 1.
-3. **Skip test.** If alpha is negative, zero, or of the largest finite
-   magnitude, the update is skipped: P and w stay as they are, and the sticky
-   flag ALPHA_SKIP is set. Only pass 1 and alpha have run, and their
-   overflows and the P_LIMIT decision are flagged. A skipped update still
-   counts towards U.
+3. **Skip test.** If alpha is not positive, is less than lambda (the value
+   in use after the P_LIMIT decision, compared exactly), or is of the largest
+   finite magnitude, the update is skipped and P restarts. w stays as it is,
+   P = delta_inv * I is written into the copy that the next update reads, as
+   INIT writes it, and the sticky flag ALPHA_SKIP is set. Only pass 1 and
+   alpha have run, and only their overflows and the P_LIMIT decision are
+   flagged. A skipped update still counts towards U.
+
+   In exact arithmetic alpha = lambda + u^H P u is at least lambda, because
+   P is positive definite. The eight orders formed from one reference are
+   strongly correlated, so the regressor's correlation matrix is conditioned
+   far beyond the 16 significant bits of P. Once the initial regularization
+   has faded, rounding can make P indefinite, and an alpha below lambda is the
+   first sign of it. Without the restart such an update runs with a wrong gain
+   and drives w away, and later updates fail the test ever more often.
 4. **Gain.** g = frecip(alpha), the correctly rounded reciprocal, and
    h = fmul(g, lambda_inv).
 5. **Pass 2.** For every entry, q = cmulc(pi_j, pi_i) (that is,
@@ -252,7 +263,9 @@ Total, cycles between update starts       at most 1,150
 The last pass-2 writes drain during the coefficient step, and the next pass 1
 follows it after two idle cycles. The regressor and the error of the next
 sample are loaded at the start of each update, during pass 1, so no update
-waits for the basis memory. A skipped update takes 536 cycles.
+waits for the basis memory. A skipped update takes 792 cycles, 536 up to the
+skip decision and then 256 in which each lane writes delta_inv * I into its
+memory of the copy that the next update reads.
 
 The pipeline depths are these. A matrix word reaches the lane's operand
 registers three and four cycles after its read (request register, memory,
@@ -333,7 +346,8 @@ CHAIN, ALIGN_DELAY              Capture unit, when a window opens
 TAP0 to TAP7                    Basis generator, when it starts a block
 LAMBDA, LAMBDA_INV, P_LIMIT     Update engine, at the start of each update
 UPDATE_COUNT                    Update engine, at the start of each update
-DELTA_INV                       Update engine, when INIT starts
+DELTA_INV                       Update engine, when INIT starts and at the
+                                start of each update
 ==============================  ==============================================
 
 UPDATE_COUNT values from 1 to 238 are taken as they are, and 0 and 239 to 255
