@@ -107,8 +107,15 @@ module dpd_capture (
   logic       drop;
   logic       complete;
 
+  // A bank counts as free in the cycle of its release. The release comes two
+  // register stages after coef_last, and the window must be able to open on
+  // the sample of the cycle after coef_last.
+  logic write_free;
+
+  assign write_free = ~full[write_bank] | (bank_release & read_bank == write_bank);
+
   // Open on the first valid reference sample of an armed bank
-  assign open = ~active & cap_enable & ~full[write_bank] & ~publish_late & ref_ok;
+  assign open = ~active & cap_enable & write_free & ~publish_late & ref_ok;
 
   // Reference part
   assign x_here  = open | ref_on;
