@@ -490,7 +490,9 @@ module dpd_gain (
     end
   end
 
-  assign mul_h_issue = tail_step[24] || c_re_start || c_im_start;
+  // A skipped update issues no h, so an overflow of g lambda_inv that it
+  // never uses is not flagged
+  assign mul_h_issue = (tail_step[24] && !skip) || c_re_start || c_im_start;
 
   dpd_fmul u_mul_h (.clk(clk), .a(mul_h_a), .b(mul_h_b), .y(mul_h_y), .ovf(mul_h_ovf));
 
