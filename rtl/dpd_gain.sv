@@ -345,9 +345,13 @@ module dpd_gain (
     end
   end
 
+  // lambda after the P_LIMIT decision, held for the skip test
+  logic [23:0] lambda_used;
+
   always_ff @(posedge clk) begin
     if (tail_step[0]) begin
       lambda_inv_sel <= over ? ONE : lambda_inv;
+      lambda_used    <= lambda_sel;
     end
   end
 
@@ -435,12 +439,17 @@ module dpd_gain (
   // Skip test, reciprocal and h
   // ---------------------------------------------------------------------------
 
+  logic        alpha_below;
   logic        alpha_bad;
   logic        recip_done;
   logic [23:0] recip_y;
   logic [23:0] g;
 
-  assign alpha_bad = sum_a_y[23] || sum_a_y[22:15] == 8'd0 || sum_a_y[22:0] == 23'h7F7FFF;
+  // alpha below lambda, for a positive alpha: with both signs clear the
+  // magnitudes order as unsigned words, a lambda with E = 0 is zero and
+  // falls below every positive alpha, and a negative lambda never counts
+  assign alpha_below = !lambda_used[23] && sum_a_y[22:0] < lambda_used[22:0];
+  assign alpha_bad   = sum_a_y[23] || sum_a_y[22:15] == 8'd0 || sum_a_y[22:0] == 23'h7F7FFF || alpha_below;
 
   dpd_frecip u_recip (.clk(clk), .start(tail_step[16]), .a(sum_a_y), .done(recip_done), .y(recip_y));
 

@@ -78,6 +78,8 @@ module dpd_update_engine #(
   localparam int STEP_FIRST_DESC  = PASS2_FIRST_DESC + 512;
   localparam int UPDATE_LAST      = STEP_FIRST_DESC + 16;
   localparam int XI_START         = PASS2_FIRST_DESC;
+  localparam int SKIP_KNOWN       = TAIL_START + 17;
+  localparam int RESTART_LAST     = SKIP_KNOWN + 256;
   localparam int DRAIN_CYCLES     = 10;
 
   // ---------------------------------------------------------------------------
@@ -118,7 +120,7 @@ module dpd_update_engine #(
   logic        publish_start;
 
   assign in_update    = state == ST_UPDATE;
-  assign boundary     = in_update && (count == 11'(UPDATE_LAST) || (gain_skip_valid && gain_skip));
+  assign boundary     = in_update && (skipped ? count == 11'(RESTART_LAST) : count == 11'(UPDATE_LAST));
   assign block_end    = update_number >= update_limit || stop_req;
   assign prefill_end  = state == ST_PREFILL && count == 11'd31;
   assign start_update = (prefill_end && !stop_req) || (boundary && !block_end);
@@ -163,9 +165,8 @@ module dpd_update_engine #(
             skipped <= gain_skip;
           end
           if (boundary) begin
-            if (!gain_skip_valid || !gain_skip) begin
-              copy_b <= !copy_b;
-            end
+            // A restart leaves P in copy A, as INIT does
+            copy_b <= !skipped && !copy_b;
             if (block_end) begin
               state <= ST_DRAIN;
               count <= 11'd0;
@@ -194,7 +195,7 @@ module dpd_update_engine #(
 
   // Working copies
   always_ff @(posedge clk) begin
-    if (state == ST_IDLE && init_start) begin
+    if ((state == ST_IDLE && init_start) || start_update) begin
       delta_inv <= cfg_delta_inv;
     end
     if (state == ST_IDLE && blk_start) begin
@@ -584,7 +585,10 @@ module dpd_update_engine #(
   logic [127:0] mem_b_wdata [2];
   logic [127:0] mem_b_rdata [2];
 
-  assign init_go    = state == ST_INIT;
+  // A skipped update restarts P through the INIT write path, into copy A,
+  // from the cycle after the skip decision. The restart's words go in the
+  // order 24 to 255 and then 0 to 23, since count[7:0] is 24 at its start.
+  assign init_go    = state == ST_INIT || (in_update && skipped);
   assign over_clear = in_update && count == 11'd0;
 
   dpd_lane #(.LANE(1'b0)) u_lane0 (
