@@ -245,7 +245,8 @@ module tb_dpd_capture;
           drop = 1;
         end
         done = !drop && j == 255;
-      end else if (cap_enable && !m_full[m_write] && !publish_late && good_ref) begin
+      end else if (cap_enable && (!m_full[m_write] || (bank_release && m_read == m_write))
+                   && !publish_late && good_ref) begin
         m_open           = 1;
         m_t0             = cycle;
         m_last_t0        = cycle;
