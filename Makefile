@@ -10,7 +10,6 @@ export SDC_FUNC  = flow/constraints/dpd_func.sdc
 export TMPDIR    = /tmp
 export QT_QPA_PLATFORM = offscreen
 
-SDC      = $(wildcard flow/constraints/dpd_*.sdc)
 STAMPS   = $(BUILD_DIR)/stamps
 OPENROAD = openroad -threads $(THREADS) -no_init -exit
 RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -59,7 +58,9 @@ synth: $(SYNTH_NETLIST)
 # $(1) stage, $(2) input checkpoint, $(3) scripts that the stage sources
 # besides its own. cts, route and final follow place the same way, each with
 # its own script under flow/scripts.
-OPENROAD_SCRIPTS = flow/scripts/setup.tcl flow/scripts/report.tcl flow/scripts/scan_stitch.tcl $(SDC)
+# The stages read the functional SDC alone; the other modes' SDCs serve the
+# sign-off, the views and the hand-off, so a change there reruns no stage.
+OPENROAD_SCRIPTS = flow/scripts/setup.tcl flow/scripts/report.tcl flow/scripts/scan_stitch.tcl $(SDC_FUNC)
 
 define openroad_stage
 $(STAMPS)/$(1).sha: $(2) FORCE
