@@ -110,13 +110,17 @@ commands       RUN before INIT and INIT while running are refused with CMD_REFUS
                FLAGS read that must still show CMD_REFUSED, with the CLEARs started
                on each ring-edge phase. Then the STOP search below runs on blocks of
                one update.
-alpha_ovf      Phase 1: LAMBDA = -1.0 makes alpha negative, every update is skipped,
-               ALPHA_SKIP is set and the sets stay at INIT's. Phase 2 (CLEAR, STOP,
-               INIT): DELTA_INV = 2^120 saturates products and sets OVERFLOW. Phase 3:
-               one update whose t_0 rounds up only through its sticky bit, with w_0
-               near 3.5 so that alpha's last bit reaches the words. Phase 4: one update
-               whose pass-2 diagonal sums carry past the largest finite value in lane
-               1 alone, and FLAGS must read OVERFLOW. Phase 5: one update whose alpha
+alpha_ovf      Phase 1: LAMBDA = -1.0 makes alpha negative, every update of block 0
+               is skipped, ALPHA_SKIP is set and its set stays at INIT's. In block 1
+               a skipped update restarts P from DELTA_INV, and the next update runs
+               on the restarted P, where it would be skipped on the P that the first
+               update left. Phase 2 (CLEAR, STOP, INIT): DELTA_INV = 2^120 saturates
+               products and sets OVERFLOW. Phase 3: one update whose t_0 rounds up
+               only through its sticky bit, with w_0 near 3.5 so that alpha's last
+               bit reaches the words. Phase 4: one update whose alpha lies above
+               LAMBDA and below the lambda of 1.0 that the P_LIMIT decision sets, so
+               it is skipped, and FLAGS must read ALPHA_SKIP and P_LIMIT. Phase 5:
+               one update whose alpha
                is 2^-63 (1 + 2^-15), exponent field 64 and fraction 1, and w_0 = 3
                exactly. Phase 6: one update in which LAMBDA cancels rows 0 to 23, so
                that alpha = t_24 + t_28, with t_28 60 units of 2^-30 below its
@@ -559,9 +563,11 @@ Number  Mutant                                 Caught by
         clock                                  14, so it takes the same value half a cycle early. The
                                                slots are read only as w_cap by the a priori error in pass
                                                2, and no update runs during a publication.
-27      dpd_fadd line 157: far-path overflow   alpha_ovf, phase 4. Order 3's diagonal sums in lane 1 carry
-        test stuck at 0 (u_lane1.u_add_re)     out with no rounding carry, leave exponent 255 unflagged,
-                                               and FLAGS reads 0 instead of OVERFLOW at the end.
+27      dpd_fadd line 157: far-path overflow   None. A pass-2 sum on the diagonal grows past lambda_inv P_ii
+        test stuck at 0 (u_lane1.u_add_re)     only where P_ii is negative, and an update from INIT or from
+                                               a restart, whose P is DELTA_INV I, then has alpha below
+                                               lambda and is skipped. No run now carries a sum of this adder
+                                               past the largest finite value.
 29      dpd_fmul line 144: bit 1 of step       None, and the mutant is equivalent. step is 2 only when a
         stuck at 0 (u_lane1.u_mul_l_im)        significand product of at least 2 rounds up to 4, which
                                                needs at least 4 - 2^-15. The largest product,
@@ -690,3 +696,9 @@ sign-off bench check, and it moves with the load of the machine. After the
 third table's checks it read 30.6 s in a bench check run alone, and 39.7 s
 in the bench check of a lock, design, bench and coverage run, in which the
 workload run alone took 20.4 s instead of 14.1 s.
+
+The figures above were taken before the skip test of the specification,
+section 2.4, compared alpha with lambda and restarted P. Phase 4 of alpha_ovf
+now covers that test, and no run catches survivor 27 of the second draw any
+more (second table), so that draw would catch at most 25 of 30 over all
+modules, under the bar. The draws have not been run again since.

@@ -140,10 +140,14 @@ class Dpd:
         return rounded
 
     # ---------------------------------------------------------------- INIT
-    def init(self, delta_inv):
+    def restart(self, delta_inv):
+        """P = delta_inv I, as INIT and a skipped update write it."""
         delta = float(f24.decode_array(delta_inv))
         self.p_re = np.diag(np.full(SIZE, delta))
         self.p_im = np.zeros((SIZE, SIZE))
+
+    def init(self, delta_inv):
+        self.restart(delta_inv)
         self.w_re = np.zeros(SIZE)
         self.w_im = np.zeros(SIZE)
         self.w_re[0] = 1.0
@@ -263,12 +267,14 @@ class Dpd:
                  + rnd1(rnd1(t[28] + t[29]) + rnd1(t[30] + t[31])))
         alpha = rnd1(rnd1(r + lam) + s)
 
+        # skip test: P restarts from delta_inv I and w stays
         record = UpdateRecord(sample, alpha, False, limited)
         if self.trace:
             self.records.append(record)
-        if alpha <= 0.0 or alpha == f24.MAX_VALUE:
+        if alpha <= 0.0 or alpha < lam or alpha == f24.MAX_VALUE:
             record.skipped = True
             self.flags |= FLAG_ALPHA_SKIP
+            self.restart(regs.delta_inv)
             return
 
         # gain

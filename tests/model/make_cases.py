@@ -309,21 +309,27 @@ def commands():
 def alpha_ovf():
     minus_one = f24.encode(-1.0)[0]
     regs = base_registers(update_count=4, lambda_=minus_one, lambda_inv=minus_one, delta_inv=f24.ONE)
-    case = Case("alpha_ovf", "phase 1: lambda -1, blocks 0 and 1 pipelined, every update skipped; "
+    case = Case("alpha_ovf", "phase 1: lambda -1, blocks 0 and 1 pipelined, every update of block 0 "
+                "skipped, block 1 with updates 1 and 3 run and updates 2 and 4 skipped, so that update 3 runs "
+                "on the restarted P; "
                 "phase 2: CLEAR, STOP, second register list, INIT (publication 3), RUN, blocks 2 and 3 "
                 "pipelined with DELTA_INV 2^120; phase 3: the same with the third list, block 4 of one "
                 "update whose t_0 is rounded up by its sticky bit alone; phase 4: the same with the fourth "
-                "list, block 5 of one update whose pass-2 sums on the diagonal carry past the largest "
-                "finite value in lane 1 only; phase 5: the same with the fifth list, block 6 of one update "
+                "list, block 5 of one update whose alpha lies between LAMBDA and the lambda of 1.0 that the "
+                "P_LIMIT decision sets, so that it is skipped; phase 5: the same with the fifth list, "
+                "block 6 of one update "
                 "whose alpha is 2^-63 (1 + 2^-15); phase 6: the same with the sixth list, block 7 of one "
                 "update whose alpha is t_24 + t_28, with t_28 60 units of 2^-30 below a rounding step; "
                 "phase 7: the same with the seventh list, block 8, the samples of block 5 with two updates, "
                 "whose second update finds P's diagonal above P_LIMIT in lane 0 only",
                 seed=108, regs=regs)
-    for send_after in (0, 0):
-        records = case.block(send_after, rms=0.1, peak=0.3)
-        assert all(record.skipped for record in records)
-    assert all((words == case.publications[0]).all() for words in case.publications)
+    records = case.block(0, rms=0.1, peak=0.3)
+    assert all(record.skipped for record in records)
+    assert (case.publications[1] == case.publications[0]).all()
+    records = case.given_block(0, *restart_block(regs.taps), registers=regs)
+    assert [record.skipped for record in records] == [False, True, False, True]
+    assert not (case.publications[2] == case.publications[1]).all()
+    assert case.model.flags == dm.FLAG_ALPHA_SKIP
 
     lam, lam_inv = lam_bits(0.99)
     changed = regs.with_values(lambda_=lam, lambda_inv=lam_inv, delta_inv=f24.encode(2.0 ** 120)[0],
@@ -338,13 +344,15 @@ def alpha_ovf():
     case.given_block(len(case.publications) - 1, *sticky_block(), registers=sticky)
     assert case.model.flags == 0
 
-    carry = sticky.with_values(**CARRY_REGISTERS)
-    case.next_phase(carry, ["lambda_", "lambda_inv", "delta_inv", "taps"])
-    case.given_block(len(case.publications) - 1, *carry_block(), registers=carry)
-    assert case.model.flags == dm.FLAG_OVERFLOW
+    limited = sticky.with_values(**LIMITED_SKIP_REGISTERS)
+    case.next_phase(limited, ["lambda_", "lambda_inv", "delta_inv", "p_limit", "taps"])
+    records = case.given_block(len(case.publications) - 1, *carry_block(), registers=limited)
+    assert records[0].limited and records[0].skipped
+    assert f24.decode(limited.lambda_) < records[0].alpha < 1.0
+    assert case.model.flags == dm.FLAG_ALPHA_SKIP | dm.FLAG_P_LIMIT
 
-    recip = carry.with_values(**RECIP_REGISTERS)
-    case.next_phase(recip, ["lambda_", "lambda_inv", "delta_inv", "taps"])
+    recip = limited.with_values(**RECIP_REGISTERS)
+    case.next_phase(recip, ["lambda_", "lambda_inv", "delta_inv", "p_limit", "taps"])
     records = case.given_block(len(case.publications) - 1, *recip_block(), registers=recip)
     assert f24.encode(records[0].alpha)[0] == RECIP_ALPHA
     assert case.publications[-1][0][0] == 3 * 2 ** 15
@@ -409,20 +417,36 @@ def sticky_block():
     return single_sample(18, (725, 3), (-1074, 1423))
 
 
-# Block of one update from INIT whose pass-2 sums on the diagonal carry past
-# the largest finite value in lane 1 and stay below it in lane 0. With P =
-# -(2 - 2^-15) I and LAMBDA_INV = 2^127, lambda_inv P_ii is exactly the
-# negative largest finite value, and P'_ii adds -h |pi_i|^2 to it. The
-# samples -3a, 2a, 2a, 2a, -a, -a, -a (a = 3277) and every tap at 0x7FFF make
-# each basis value of n = 15 to 18 the sum of v_k over these samples, which
-# is a^k (-3^k + 3 * 2^k - 3): zero for orders 1 and 2, and for orders 3 to 8
-# -198, -119, -50, -18, -7 and -2 units. Lane 1 holds orders 3, 4, 6 and 8,
-# lane 0 orders 1, 2, 5 and 7. LAMBDA = 4 puts h |pi_i|^2 at 1.2 units in the
-# last place of the largest value for order 3, so its sums carry out with no
-# rounding carry, at 0.43 units for order 4 and at 0.08 or less in lane 0, so
-# those round back to the largest value. y is zero, so w stays at INIT's set.
-CARRY_REGISTERS = dict(lambda_=f24.encode(4.0)[0], lambda_inv=f24.encode(2.0 ** 127)[0],
-                       delta_inv=f24.neg(f24.encode(2.0 - 2.0 ** -15)[0]), taps=(0x7FFF,) * 8)
+# Block of four updates from INIT with P = I, LAMBDA = LAMBDA_INV = -1. Two
+# samples near full scale make alpha 0.84 in update 1, which runs. With
+# lambda_inv = -1 the rows that it touches turn negative, so update 2 finds
+# alpha = -0.80, is skipped and restarts P from DELTA_INV = 1.0. Update 3
+# then finds alpha = 0.67 and runs. On the P that update 1 left it would be
+# skipped too, and its step would be missing from publication 2. y is
+# phi_1 offset by (-1200, 900) units, so that every update that runs moves w.
+def restart_block(taps):
+    x_i = np.zeros(dm.BLOCK, dtype=np.int64)
+    x_q = np.zeros(dm.BLOCK, dtype=np.int64)
+    x_i[[6, 10]] = (-30288, 29440)
+    x_q[[6, 10]] = (-4384, -8992)
+    phi_i, phi_q = dm.basis(x_i, x_q, taps)
+    return (x_i, x_q), (phi_i[0] - 1200, phi_q[0] + 900)
+
+
+# Samples -3a, 2a, 2a, 2a, -a, -a, -a (a = 3277) with every tap at 0x7FFF
+# make each basis value of n = 15 to 18 the sum of v_k over these samples,
+# which is a^k (-3^k + 3 * 2^k - 3): zero for orders 1 and 2, and for orders
+# 3 to 8 -198, -119, -50, -18, -7 and -2 units. Lane 1 holds orders 3, 4, 6
+# and 8, lane 0 orders 1, 2, 5 and 7. y is zero, so w stays at INIT's set.
+#
+# In phase 4 the block has one update from P = -(2 - 2^-15) I. P_LIMIT is
+# the negative largest finite value, so the diagonal lies above it, the
+# update runs with lambda = 1 and alpha = 1 - (2 - 2^-15) |u|^2 is about
+# 0.9996. That is above LAMBDA = 0.5 and below the lambda in use, so the
+# update is skipped with ALPHA_SKIP and P_LIMIT.
+LIMITED_SKIP_REGISTERS = dict(lambda_=f24.encode(0.5)[0], lambda_inv=f24.encode(2.0)[0],
+                              delta_inv=f24.neg(f24.encode(2.0 - 2.0 ** -15)[0]),
+                              p_limit=f24.neg(f24.MAX_FINITE), taps=(0x7FFF,) * 8)
 
 
 def carry_block():
@@ -444,7 +468,7 @@ def carry_block():
 # Q3.15 units more. One that took it for zero would give the largest finite
 # value, and w_0 would saturate.
 RECIP_ALPHA = 0x200001
-RECIP_REGISTERS = dict(lambda_=f24.encode(2.0 ** -114)[0], lambda_inv=f24.ONE,
+RECIP_REGISTERS = dict(lambda_=f24.encode(2.0 ** -114)[0], lambda_inv=f24.ONE, p_limit=f24.MAX_FINITE,
                        delta_inv=f24.encode(2.0 ** -33 * (1 + 2.0 ** -15))[0], taps=(0x7FFF, 0, 0, 0, 0, 0, 0, 0))
 
 

@@ -496,6 +496,43 @@ def test_alpha_skip_and_overflow():
     assert model.flags == dm.FLAG_OVERFLOW
 
 
+def skip_trial(p_diagonal, lam, p_limit=0x7F7FFF, delta_inv=f24.encode(4.0)[0]):
+    """One update with u_0 = 0.5, u_1 = 0 and P = diag(p_diagonal). alpha
+    is lambda + p_0 / 4, with lambda = 1 when p_1 is above P_LIMIT."""
+    model = dm.Dpd(trace=True)
+    model.init(f24.ONE)
+    model.p_re = np.diag(np.array(p_diagonal + [1.0] * (dm.SIZE - len(p_diagonal))))
+    u_re = np.zeros(dm.SIZE)
+    u_re[0] = 0.5
+    w_before = model.w_re.copy()
+    regs = dm.Registers(lambda_=f24.encode(lam)[0], lambda_inv=f24.encode(1 / lam)[0], p_limit=p_limit,
+                        delta_inv=delta_inv)
+    model.update(u_re, np.zeros(dm.SIZE), 0.25, 0.0, w_before.copy(), np.zeros(dm.SIZE), regs)
+    return model, model.records[0], w_before
+
+
+def test_skip_below_lambda_restarts_p():
+    # alpha = 0.99 - 0.0625, positive and below lambda: P restarts from the
+    # update's own DELTA_INV and w stays
+    model, record, w_before = skip_trial([-0.25], 0.99)
+    assert record.skipped and 0 < record.alpha < 0.99
+    assert model.flags == dm.FLAG_ALPHA_SKIP
+    assert (model.p_re == 4.0 * np.eye(dm.SIZE)).all() and not model.p_im.any()
+    assert (model.w_re == w_before).all() and not model.w_im.any()
+
+    # alpha equal to lambda is not skipped
+    model, record, _ = skip_trial([0.0], 0.99)
+    assert record.alpha == f24.decode(f24.encode(0.99)[0]) and not record.skipped
+    assert model.flags == 0
+
+    # the test takes lambda after the P_LIMIT decision: alpha = 1 - 0.0625
+    # lies above LAMBDA 0.5 and below the lambda of 1.0 that the update runs
+    # with
+    model, record, _ = skip_trial([-0.25, 8.0], 0.5, p_limit=f24.encode(4.0)[0])
+    assert record.limited and record.skipped and 0.5 < record.alpha < 1.0
+    assert model.flags == dm.FLAG_ALPHA_SKIP | dm.FLAG_P_LIMIT
+
+
 def test_two_published_slots():
     rng = np.random.default_rng(9)
     model = dm.Dpd()
@@ -706,39 +743,49 @@ def test_alpha_ovf_sticky_block():
     assert 2 ** 16 <= coef_i < 2 ** 17
 
 
-def test_alpha_ovf_carry_block():
-    """Phase 4 of alpha_ovf: lambda_inv P_ii - h |pi_i|^2 carries past the
-    largest finite value for order 3 (lane 1), and every other order stays
-    below half a unit in the last place."""
+def test_alpha_ovf_restart_block():
+    """Block 1 of alpha_ovf: update 2 is skipped and restarts P, so update 3
+    runs. Were P kept, update 3 would be skipped and publication 2 would
+    lack its step."""
     import make_cases as mc
-    from fractions import Fraction
-    (x_i, x_q), _ = mc.carry_block()
-    regs = mc.CARRY_REGISTERS
-    phi_i, phi_q = dm.basis(x_i, x_q, regs["taps"])
-    assert not phi_q.any()
-    assert (phi_i[:, 15:19] == np.array([0, 0, -198, -119, -50, -18, -7, -2])[:, None]).all()
 
-    u_re, _ = dm.regressor(phi_i, phi_q, dm.FIRST_SAMPLE)
-    delta_inv = regs["delta_inv"]
-    pi = [f24.fmul(delta_inv, f24.encode(value)[0])[0] for value in u_re]
-    t = [f24.fmul(f24.encode(value)[0], p)[0] for value, p in zip(u_re, pi)]
-    r = 0
-    for i in range(24):
-        r = f24.fadd(r, t[i])[0]
-    s = f24.fadd(f24.fadd(f24.fadd(t[24], t[25])[0], f24.fadd(t[26], t[27])[0])[0],
-                 f24.fadd(f24.fadd(t[28], t[29])[0], f24.fadd(t[30], t[31])[0])[0])[0]
-    alpha = f24.fadd(f24.fadd(r, regs["lambda_"])[0], s)[0]
-    h = f24.fmul(f24.frecip(alpha)[0], regs["lambda_inv"])[0]
+    class KeptP(dm.Dpd):
+        def restart(self, delta_inv):
+            if not self.initialized:
+                super().restart(delta_inv)
 
-    largest = f24.decode_exact(f24.MAX_FINITE)
-    unit = Fraction(2) ** 112
-    assert f24.decode_exact(f24.fmul(regs["lambda_inv"], delta_inv)[0]) == -largest
-    for i in range(dm.SIZE):
-        share = f24.decode_exact(f24.fmul(h, f24.fmul(pi[i], pi[i])[0])[0]) / unit
-        if i // dm.TAPS + 1 == 3:
-            assert 1 <= share < 2
-        else:
-            assert share < Fraction(1, 2)
+    regs = mc.alpha_ovf().regs
+    published = {}
+    for model in (dm.Dpd(trace=True), KeptP(trace=True)):
+        model.init(regs.delta_inv)
+        model.run_block(*mc.restart_block(regs.taps)[0], *mc.restart_block(regs.taps)[1],
+                        model.wcap_words(0), regs.taps, regs)
+        published[type(model)] = (model.publications[-1], [record.skipped for record in model.records])
+    words, skipped = published[dm.Dpd]
+    kept_words, kept_skipped = published[KeptP]
+    assert skipped == [False, True, False, True] and kept_skipped == [False, True, True, True]
+    assert np.abs(words - kept_words).max() > 100
+
+    coef = np.array(read_hex("alpha_ovf", "coef.hex")).reshape(-1, 32)
+    assert [int(word) for word in coef[2]] == [(int(q) & 0x3FFFF) << 18 | (int(i) & 0x3FFFF) for i, q in words]
+
+
+def test_alpha_ovf_limited_skip_block():
+    """Phase 4 of alpha_ovf: P = -(2 - 2^-15) I lies above P_LIMIT, so lambda
+    is 1 and alpha about 0.9996, above LAMBDA and below the lambda in use."""
+    import make_cases as mc
+    base = mc.base_registers()
+    regs = base.with_values(update_count=1, **mc.LIMITED_SKIP_REGISTERS)
+    model = dm.Dpd(trace=True)
+    model.init(regs.delta_inv)
+    model.run_block(*mc.carry_block()[0], *mc.carry_block()[1], model.wcap_words(0), regs.taps, regs)
+    record = model.records[0]
+    assert record.limited and record.skipped
+    assert f24.decode(regs.lambda_) < record.alpha < 1.0
+    assert model.flags == dm.FLAG_ALPHA_SKIP | dm.FLAG_P_LIMIT
+
+    meta = read_hex("alpha_ovf", "meta.hex")
+    assert meta[11] == dm.FLAG_ALPHA_SKIP | dm.FLAG_P_LIMIT
 
 
 def test_alpha_ovf_recip_block():
