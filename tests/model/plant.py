@@ -106,3 +106,60 @@ def lowpass_taps(cutoff=0.2):
     h = 2 * cutoff * np.sinc(2 * cutoff * t) * np.hamming(16)
     h /= h.sum()
     return tuple(int(v) for v in np.round(h[:8] * 32768))
+
+
+# ---------------------------------------------------------------------------
+# Sustained adaptation towards a fixed target set
+# ---------------------------------------------------------------------------
+
+def white_reference(rng, rms=None, limit=None, length=dm.BLOCK):
+    """I and Q independent, either Gaussian of the given RMS (fraction of
+    full scale), rounded and clamped to 16 bits, or uniform within +-limit."""
+    if limit is not None:
+        return (rng.integers(-limit, limit + 1, length).astype(np.int64),
+                rng.integers(-limit, limit + 1, length).astype(np.int64))
+    parts = np.round(rng.normal(0.0, rms * 32768, (2, length)))
+    parts = np.clip(parts, -32768, 32767).astype(np.int64)
+    return parts[0], parts[1]
+
+
+def target_set(rng, spread=0.046):
+    """T_0 = 1 and every T_i offset by up to spread in each part."""
+    target = rng.uniform(-spread, spread, dm.SIZE) + 1j * rng.uniform(-spread, spread, dm.SIZE)
+    target[0] += 1.0
+    return target
+
+
+def regressors(phi_i, phi_q, first=dm.TAPS - 1):
+    """u(n) for n = first to 255, one row each."""
+    rows = [dm.regressor(phi_i, phi_q, n) for n in range(first, dm.BLOCK)]
+    return np.array([re + 1j * im for re, im in rows])
+
+
+@dataclass
+class TargetPlant:
+    """A chain whose ideal set is target. With w_cap the set in force (the
+    conjugate of the published words), the receiver sees
+    y(n) = phi_1(n) - sum_i conj(target_i - w_cap_i) u_i(n), so that the
+    measured error drives w towards target."""
+
+    target: np.ndarray
+
+    def respond(self, x_i, x_q, taps, words, rng=None):
+        phi_i, phi_q = dm.basis(x_i, x_q, taps)
+        w_cap = (words[:, 0] - 1j * words[:, 1]) / 32768.0
+        error = np.zeros(dm.BLOCK, dtype=complex)
+        error[dm.TAPS - 1:] = regressors(phi_i, phi_q) @ np.conj(self.target - w_cap)
+        y = (phi_i[0] + 1j * phi_q[0]) / 32768.0 - error
+        return quantize(y)
+
+    def residual(self, x_i, x_q, taps, words):
+        """RMS error of the set that the words carry over the block's
+        updated samples, relative to that of INIT's set."""
+        phi_i, phi_q = dm.basis(x_i, x_q, taps)
+        u = regressors(phi_i, phi_q, dm.FIRST_SAMPLE)
+        w = (words[:, 0] - 1j * words[:, 1]) / 32768.0
+        start = np.zeros(dm.SIZE, dtype=complex)
+        start[0] = 1.0
+        power = np.mean(np.abs(u @ np.conj(self.target - w)) ** 2)
+        return float(np.sqrt(power / np.mean(np.abs(u @ np.conj(self.target - start)) ** 2)))

@@ -609,6 +609,92 @@ def test_float64_rls_agrees():
 
 
 # ===========================================================================
+# Sustained adaptation
+# ===========================================================================
+
+SUSTAIN_BLOCKS = 10
+
+
+def sustain(seed, drive, lam=None, delta=None):
+    """Closed loop of ten blocks of 238 updates towards a fixed target set.
+    drive is ("rms", fraction of full scale) or ("uniform", limit). Returns
+    each block's residual and its residual in double precision."""
+    regs = dm.Registers()
+    if lam is not None:
+        lam_bits = f24.encode(lam)[0]
+        regs = regs.with_values(lambda_=lam_bits, lambda_inv=f24.frecip(lam_bits)[0],
+                                delta_inv=f24.encode(delta)[0])
+    lam = f24.decode(regs.lambda_)
+    rng = np.random.default_rng(seed)
+    plant = pl.TargetPlant(pl.target_set(rng))
+    model = dm.Dpd()
+    model.init(regs.delta_inv)
+
+    # Double precision on the same samples, with unquantized observations.
+    # Its P grows without bound below LAMBDA 1.0, so it runs only at 1.0.
+    p = f24.decode(regs.delta_inv) * np.eye(dm.SIZE, dtype=complex)
+    w = np.eye(dm.SIZE, dtype=complex)[0]
+    start = w.copy()
+
+    residual, exact = [], []
+    for _ in range(SUSTAIN_BLOCKS):
+        x_i, x_q = pl.white_reference(rng, **{"rms" if drive[0] == "rms" else "limit": drive[1]})
+        words = model.publications[-1]
+        y_i, y_q = plant.respond(x_i, x_q, regs.taps, words)
+        model.run_block(x_i, x_q, y_i, y_q, words, regs.taps, regs)
+        residual.append(plant.residual(x_i, x_q, regs.taps, model.publications[-1]))
+        if lam != 1.0:
+            continue
+
+        phi_i, phi_q = dm.basis(x_i, x_q, regs.taps)
+        regressors = pl.regressors(phi_i, phi_q, dm.FIRST_SAMPLE)
+        for u in regressors:
+            pi = p @ u
+            g = 1 / (lam + np.real(np.vdot(u, pi)))
+            p = p - g * np.outer(pi, np.conj(pi))
+            w = w + pi * g * np.vdot(u, plant.target - w)
+        exact.append(float(np.sqrt(np.mean(np.abs(regressors @ np.conj(plant.target - w)) ** 2)
+                                   / np.mean(np.abs(regressors @ np.conj(plant.target - start)) ** 2))))
+    return residual, exact
+
+
+# At the defaults the residual falls from 1 (INIT's set) to 0.005 to 0.02
+# in the first block and stays at 0.0004 to 0.005 from the second on, with
+# a few restarts of P in a run. With the conventional P update alone it
+# passed 1 within four to seven blocks in every one of these runs. The
+# bounds leave twice the largest residual seen: 0.05 for every block and
+# 0.01 once the first three blocks have converged.
+@pytest.mark.parametrize("seed, drive", [
+    (31, ("rms", 0.1)), (32, ("rms", 0.22)), (33, ("rms", 0.35)),
+    (34, ("uniform", 12000)), (35, ("uniform", 20000)),
+])
+def test_sustained_adaptation_at_defaults(seed, drive):
+    residual, _ = sustain(seed, drive)
+    assert max(residual) < 0.05, residual
+    assert max(residual[3:]) < 0.01, residual
+
+
+# LAMBDA 0.97 restarts P more often, and each restart sets the residual back
+# for a block to at most 0.04. At LAMBDA 1.0 and DELTA_INV 10,000 the
+# residual stays near 0.002. Every block must stay below 0.1. At LAMBDA 1.0
+# and DELTA_INV 1.0 the regularization never fades, so w leaves INIT's set
+# slowly, by the residual of the same algorithm in double precision (0.4 to
+# 0.05 over ten blocks), and float24 leaves up to 15 % more. There every
+# block must stay below 0.5 and within 30 % of double precision.
+@pytest.mark.parametrize("seed, drive, lam, delta", [
+    (41, ("rms", 0.1), 0.97, 1.0), (42, ("uniform", 20000), 0.97, 10000.0),
+    (43, ("rms", 0.1), 1.0, 1.0), (44, ("rms", 0.35), 1.0, 10000.0),
+])
+def test_sustained_adaptation_at_setting_corners(seed, drive, lam, delta):
+    residual, exact = sustain(seed, drive, lam, delta)
+    if lam == 1.0 and delta == 1.0:
+        assert max(residual) < 0.5, residual
+        assert all(a < 1.3 * b for a, b in zip(residual, exact)), (residual, exact)
+    else:
+        assert max(residual) < 0.1, residual
+
+
+# ===========================================================================
 # Case files
 # ===========================================================================
 
