@@ -143,6 +143,35 @@ ring           Every register written and read back, defaults, unmapped addresse
                and act nowhere, short and long frames are dropped, ID reads 0xD7.
 =============  ==========================================================================
 
+The sign-off bench takes at most twelve runs, so the three runs below are
+further runs of the same bench, listed as an extra bench in the macro's
+sign-off configuration. The sign-off's coverage and mutant checks run them,
+its bench check does not, and they do not count at a release.
+
+=============  ==========================================================================
+Run            Purpose and expected outcome
+=============  ==========================================================================
+window         UPDATE_COUNT 1, ALIGN_DELAY 0, and the observation stream valid with
+               CHAIN's tag in every cycle. Block 0 is sent from the cycle after INIT's
+               coef_last and block 1 from 270 cycles after it, so both banks are full
+               when RUN comes about 600 cycles after INIT's publication. Blocks 2 to
+               4 are each sent for exactly 256 cycles from the cycle after the
+               coef_last of publications 1 to 3, the earliest x(0) of the
+               specification, section 2.7. WINDOW_DISCARDS must read 0 after each of
+               their windows and at the end, and every set is compared.
+skip_flags     Two phases of one block of zero samples at UPDATE_COUNT 1: LAMBDA +0,
+               so alpha = +0, and LAMBDA 0xBF7D71 (-0.99) with LAMBDA_INV 0x7F7FFF, so
+               alpha = -0.99. Each update is skipped without an overflow in pass 1 or
+               alpha, and FLAGS must read ALPHA_SKIP alone (0x02) after each block.
+               TURNAROUND_MAX is not read, because a skipped update has no pass 2.
+sustain        Ten blocks of 238 updates at the register defaults, pipelined, from a
+               closed loop of the model towards a fixed target set (tests/cases
+               README, section 3). Every set is compared. The bench also forms the
+               residual of each published set over its block's own regressors,
+               relative to INIT's set, from the words on the ports. It must stay
+               below 0.05 in every block and below 0.01 from the fourth block on.
+=============  ==========================================================================
+
 The specification gives no delay from RUN to the first update of a block
 that waits in its bank, so the commands run finds it at the ports. With a
 one-update block in its bank it writes RUN and, a chosen number of ring

@@ -89,3 +89,13 @@ scheme = "other"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift", "capture"]
 reason = "test mode drives the internal resets straight from the pins, which the tester holds still while the clocks run"
+
+# ---------------------------------------------------------------------------
+# Runs beyond the bench's twelve
+# ---------------------------------------------------------------------------
+# The design's bench holds the twelve runs that the sign-off allows. These
+# runs of the same bench count for coverage and mutants, not at a release.
+[[extra_bench]]
+top = "tb_boninite_dpd"
+files = ["tb/tb_boninite_dpd.sv"]
+plusargs = ["+test=window", "+test=skip_flags", "+test=sustain"]

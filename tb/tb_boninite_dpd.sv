@@ -49,6 +49,16 @@ module tb_boninite_dpd;
   localparam int MAX_PUBS   = 40;
   localparam int MAX_REGS   = 512;
 
+  // Residual of the sustain run: conj(T), then per block the upper triangle
+  // of U^H U over the block's updated samples, IEEE doubles. The bounds are
+  // those of the case generator.
+  localparam int SIZE             = 32;
+  localparam int GRAM_WORDS       = SIZE * (SIZE + 1);
+  localparam int RESID_WORDS      = 2 * SIZE + 16 * GRAM_WORDS;
+  localparam real SUSTAIN_BOUND   = 0.05;
+  localparam real SUSTAIN_SETTLED = 0.01;
+  localparam int SUSTAIN_SETTLED_FROM = 3;
+
   // =========================================================================
   // Design under test
   // =========================================================================
@@ -133,6 +143,7 @@ module tb_boninite_dpd;
   logic [39:0] blocks_memory [0:MAX_BLOCKS-1];
   logic [15:0] regs_memory   [0:MAX_REGS-1];
   logic [31:0] meta_memory   [0:31];
+  logic [63:0] resid_memory  [0:RESID_WORDS-1];
 
   int block_total = 0;
   int pub_total = 0;
@@ -249,6 +260,7 @@ module tb_boninite_dpd;
   longint      pub_start_edge [0:MAX_PUBS-1];
   longint      pub_end_edge [0:MAX_PUBS-1];
   logic [35:0] pub_words [0:31];
+  logic [35:0] pub_history [0:32*MAX_PUBS-1];
   int          pub_mismatches = 0;
   int          pubs_cut = 0;
 
@@ -324,6 +336,9 @@ module tb_boninite_dpd;
           if (pub_count < pub_total)
             compare_publication(pub_count);
           if (pub_count < MAX_PUBS)
+            for (int index = 0; index < 32; index++)
+              pub_history[pub_count*32 + index] = pub_words[index];
+          if (pub_count < MAX_PUBS)
             pub_end_edge[pub_count] = core_edge;
           $display("NOTE %s [%s] publication %0d ends at core edge %0d", now_text(), test_name, pub_count, core_edge);
           pub_count = pub_count + 1;
@@ -370,11 +385,25 @@ module tb_boninite_dpd;
   longint      window_first_edge = 0;
   longint      window_last_edge = 0;
 
+  // A block can also start by itself, its x(0) in the cycle after the next
+  // coef_last or in the cycle after a given edge, and the observation
+  // stream can carry CHAIN's tag with valid high in every cycle.
+  bit          stream_start_on_last = 1'b0;
+  longint      stream_start_edge = -1;
+  bit          obs_always_chain = 1'b0;
+
   always @(posedge core_clk) begin : stream_driver
     int          step;
     int          sample;
     logic [31:0] noise;
     noise = $urandom;
+    if (!stream_busy && ((stream_start_on_last && coef_valid === 1'b1 && coef_last === 1'b1) ||
+                         core_edge == stream_start_edge)) begin
+      stream_start_on_last = 1'b0;
+      stream_start_edge = -1;
+      stream_step = 0;
+      stream_busy = 1'b1;
+    end
     if (stream_busy) begin
       step = stream_step;
       if (step == 0)
@@ -395,8 +424,8 @@ module tb_boninite_dpd;
         obs_in_q <= y_memory[stream_block*256 + sample][31:16];
         obs_in_tag <= (stream_tag_fault_from >= 0 && sample >= stream_tag_fault_from) ? stream_fault_tag : stream_tag;
       end else begin
-        obs_in_valid <= noise[7];
-        obs_in_tag <= noise[10:8];
+        obs_in_valid <= noise[7] | obs_always_chain;
+        obs_in_tag <= obs_always_chain ? stream_tag : noise[10:8];
         obs_in_i <= noise[31:16];
         obs_in_q <= noise[15:0] ^ 16'h5A5A;
       end
@@ -417,8 +446,8 @@ module tb_boninite_dpd;
         obs_probe_edge = core_edge + 1;
         obs_probe_request = 1'b0;
       end else begin
-        obs_in_valid <= noise[3];
-        obs_in_tag <= noise[6:4];
+        obs_in_valid <= noise[3] | obs_always_chain;
+        obs_in_tag <= obs_always_chain ? stream_tag : noise[6:4];
         obs_in_i <= noise[31:16];
         obs_in_q <= ~noise[15:0];
       end
@@ -538,6 +567,7 @@ module tb_boninite_dpd;
   int     init_count = 0;
   int     pubs_before_core_reset = 0;
   bit     multi_update_block = 1'b0;
+  bit     turnaround_measured = 1'b1;
   longint block_ready_edge [0:MAX_BLOCKS-1];
   int     block_updates [0:MAX_BLOCKS-1];
 
@@ -904,6 +934,10 @@ module tb_boninite_dpd;
       $readmemh({case_dir, "/y.hex"}, y_memory);
       $readmemh({case_dir, "/coef.hex"}, coef_memory);
       $readmemh({case_dir, "/meta.hex"}, meta_memory);
+      if (test_name == "sustain") begin
+        need_file("resid.hex");
+        $readmemh({case_dir, "/resid.hex"}, resid_memory);
+      end
       block_total = int'(meta_memory[0]);
       pub_total = int'(meta_memory[1]);
       if (block_total > MAX_BLOCKS || pub_total > MAX_PUBS || pub_total < 1) begin
@@ -1102,7 +1136,7 @@ module tb_boninite_dpd;
       check_register(REG_FLAGS, 8'(meta_memory[3]), "FLAGS at the end");
       check_register(REG_WINDOW_DISCARDS, 8'(meta_memory[4]), "WINDOW_DISCARDS at the end");
       check_register(REG_BLOCKS, 8'(pub_count - pubs_before_core_reset), "BLOCKS (publications since the core reset)");
-      if (block_total > 0) begin
+      if (block_total > 0 && turnaround_measured) begin
         read_register(REG_TURNAROUND_MAX, data);
         $display("NOTE [%s] TURNAROUND_MAX %0d", test_name, data);
         expect_true($sformatf("TURNAROUND_MAX %0d outside 1 to %0d", data, TURNAROUND_LIMIT),
@@ -1679,6 +1713,151 @@ module tb_boninite_dpd;
       final_checks(STATUS_INITIALIZED | STATUS_RUNNING);
     endtask
 
+    // -----------------------------------------------------------------------
+    // Windows from the cycle after coef_last
+    // -----------------------------------------------------------------------
+
+    // Sets the stream up for a block that starts by itself, either in the
+    // cycle after the next coef_last or in the cycle after edge start_edge.
+    // The block may be armed before the apply that brings the ring-side
+    // values to the core, so CHAIN and ALIGN_DELAY are taken from the ring
+    // side.
+    task automatic arm_block(input int block, input bit on_last, input longint start_edge);
+      while (stream_busy || stream_start_on_last || stream_start_edge >= 0)
+        @(posedge core_clk);
+      expect_equal($sformatf("ALIGN_DELAY written for block %0d against blocks.hex", block),
+                   int'(ring_registers[REG_ALIGN_LOW]) + 256*int'(ring_registers[REG_ALIGN_HIGH][1:0]),
+                   block_align(block));
+      @(negedge core_clk);
+      stream_block = block;
+      stream_align = block_align(block);
+      stream_tag = ring_registers[REG_CHAIN][2:0];
+      stream_tag_fault_from = -1;
+      stream_valid_drop_at = -1;
+      block_updates[block] = count_taken(block_count(block));
+      stream_start_edge = on_last ? -1 : start_edge;
+      stream_start_on_last = on_last;
+    endtask
+
+    // The block's x(0) must lie offset cycles after the end of publication
+    // pub.
+    task automatic wait_block_sent(input int block, input int pub, input int offset);
+      wait (stream_busy);
+      wait (!stream_busy);
+      block_ready_edge[block] = window_last_edge;
+      expect_equal($sformatf("core edge of x(0) of block %0d, %0d cycles after the coef_last of publication %0d",
+                             block, offset, pub), window_first_edge, pub_end_edge[pub] + offset);
+    endtask
+
+    // Both banks are filled from INIT's coef_last on, block 0 from the cycle
+    // after it and block 1 from 270 cycles after it, and RUN follows about
+    // 600 cycles after INIT's publication. Every later block is sent from
+    // the cycle after the coef_last of the publication before it, which is
+    // the earliest x(0) that the specification gives, and every window must
+    // be kept. The observation stream carries CHAIN's tag, valid high, in
+    // every cycle.
+    task automatic run_window();
+      int         next_entry;
+      logic [7:0] discards;
+      reset_both();
+      check_register(REG_ID, 8'hD7, "ID");
+      apply_register_list(0, next_entry);
+      stream_tag = ring_registers[REG_CHAIN][2:0];
+      obs_always_chain = 1'b1;
+      arm_block(0, 1'b1, -1);
+      initialize();
+      wait_block_sent(0, 0, 1);
+      arm_block(1, 1'b0, pub_end_edge[0] + 269);
+      wait_block_sent(1, 0, 270);
+      while (core_edge < pub_end_edge[0] + 600 - 22)
+        @(posedge core_clk);
+      run_command();
+      for (int block = 2; block < block_total; block++) begin
+        arm_block(block, 1'b1, -1);
+        wait_block_sent(block, block - 1, 1);
+        settle();
+        read_register(REG_WINDOW_DISCARDS, discards);
+        expect_equal($sformatf("WINDOW_DISCARDS after the window of block %0d, %0d publications", block, pub_count),
+                     longint'(discards), 0);
+      end
+      wait_publications(pub_total, block_timeout(1) * 3, "last block");
+      check_block_schedule(2, block_total - 1, 3);
+      final_checks(STATUS_INITIALIZED | STATUS_RUNNING);
+    endtask
+
+    // Two phases of one block of zero samples, each update skipped with an
+    // alpha that has no overflow. A skipped update has no pass 2, so no
+    // turnaround is measured.
+    task automatic run_skip_flags();
+      turnaround_measured = 1'b0;
+      run_alpha_ovf();
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Sustained adaptation
+    // -----------------------------------------------------------------------
+
+    // Residual of publication pub over block's own regressors, relative to
+    // INIT's set: sqrt(v^H R v / v0^H R v0), v = conj(T) - coef, from the
+    // words that the ports carried.
+    function automatic real residual(input int block, input int pub);
+      real target_re [SIZE];
+      real target_im [SIZE];
+      real v_re [SIZE];
+      real v_im [SIZE];
+      real v0_re [SIZE];
+      real v0_im [SIZE];
+      real r_re;
+      real r_im;
+      real q;
+      real q0;
+      real weight;
+      int  word;
+      logic [17:0] part;
+      for (int i = 0; i < SIZE; i++) begin
+        target_re[i] = $bitstoreal(resid_memory[2*i]);
+        target_im[i] = $bitstoreal(resid_memory[2*i + 1]);
+        part = pub_history[pub*32 + i][17:0];
+        v_re[i] = target_re[i] - real'($signed(part)) / 32768.0;
+        part = pub_history[pub*32 + i][35:18];
+        v_im[i] = target_im[i] - real'($signed(part)) / 32768.0;
+        v0_re[i] = target_re[i] - ((i == 0) ? 1.0 : 0.0);
+        v0_im[i] = target_im[i];
+      end
+      q = 0.0;
+      q0 = 0.0;
+      word = 2*SIZE + block*GRAM_WORDS;
+      for (int i = 0; i < SIZE; i++) begin
+        for (int j = i; j < SIZE; j++) begin
+          r_re = $bitstoreal(resid_memory[word]);
+          r_im = $bitstoreal(resid_memory[word + 1]);
+          word = word + 2;
+          weight = (i == j) ? 1.0 : 2.0;
+          // Re(conj(v_i) R_ij v_j), twice off the diagonal
+          q = q + weight * (r_re * (v_re[i]*v_re[j] + v_im[i]*v_im[j]) - r_im * (v_re[i]*v_im[j] - v_im[i]*v_re[j]));
+          q0 = q0 + weight * (r_re * (v0_re[i]*v0_re[j] + v0_im[i]*v0_im[j]) - r_im * (v0_re[i]*v0_im[j] - v0_im[i]*v0_re[j]));
+        end
+      end
+      return $sqrt(q / q0);
+    endfunction
+
+    // Blocks sent pipelined, every set compared, and the residual of each
+    // published set must stay below the bounds of the case.
+    task automatic run_sustain();
+      real value;
+      run_plain();
+      for (int block = 0; block < block_total && block + 1 < pub_count; block++) begin
+        value = residual(block, block + 1);
+        $display("NOTE [%s] block %0d: residual %0.2e of publication %0d", test_name, block, value, block + 1);
+        expect_true($sformatf("residual %0.3e of publication %0d above %0.2f", value, block + 1, SUSTAIN_BOUND),
+                    value < SUSTAIN_BOUND);
+        if (block >= SUSTAIN_SETTLED_FROM)
+          expect_true($sformatf("residual %0.3e of publication %0d above %0.2f after block %0d", value, block + 1,
+                                SUSTAIN_SETTLED, SUSTAIN_SETTLED_FROM - 1),
+                      value < SUSTAIN_SETTLED);
+      end
+    endtask
+
     // The register ring alone, then INIT and RUN as in every run
     task automatic run_ring();
       logic [7:0] data;
@@ -1756,6 +1935,8 @@ module tb_boninite_dpd;
     case_dir = {"tests/cases/", test_name};
     if (test_name == "workload")
       watchdog_ns = 3.0e6;
+    if (test_name == "sustain")
+      watchdog_ns = 4.0e6;
     fork
       core_clock_loop();
       ring_clock_loop();
@@ -1779,6 +1960,9 @@ module tb_boninite_dpd;
       "limits":     sequences.run_plain();
       "recapture":  sequences.run_recapture();
       "plimit":     sequences.run_plain();
+      "window":     sequences.run_window();
+      "skip_flags": sequences.run_skip_flags();
+      "sustain":    sequences.run_sustain();
       "ring":       sequences.run_ring();
       default:      fail($sformatf("no run named %s", test_name));
     endcase

@@ -5,6 +5,7 @@
 
 import argparse
 import pathlib
+import struct
 from dataclasses import dataclass, field
 
 import numpy as np
@@ -86,6 +87,7 @@ class Case:
     phase2_publication: int = 0
     event_block: int = 0xFF
     phases: list = field(default_factory=list)
+    extra_files: dict = field(default_factory=dict)
 
     def __post_init__(self):
         self.rng = np.random.default_rng(self.seed)
@@ -190,6 +192,8 @@ def render_case(case):
         for phase in case.phases + [dict(flags=0, publication=0)] * (5 - len(case.phases)):
             values += [phase["flags"], phase["publication"]]
     put("meta.hex", [f"// sequence: {case.sequence}", lines] + [f"{value:02X}" for value in values])
+    for name, extra in case.extra_files.items():
+        put(name, extra)
     return files
 
 
@@ -550,8 +554,83 @@ def plimit():
     return case
 
 
+def window():
+    case = Case("window", "UPDATE_COUNT 1, ALIGN_DELAY 0; blocks 0 and 1 sent from the cycle after INIT's "
+                "coef_last and 270 cycles after it, RUN about 600 cycles after INIT's publication, then "
+                "blocks 2 to 4 each sent from the cycle after the coef_last of publications 1 to 3",
+                seed=112, regs=base_registers(update_count=1, align_delay=0))
+    for send_after in (0, 0, 1, 2, 3):
+        case.block(send_after)
+    return case
+
+
+def skip_flags():
+    zero = np.zeros(dm.BLOCK, dtype=np.int64)
+    regs = base_registers(update_count=1, lambda_=0x000000)
+    case = Case("skip_flags", "phase 1: LAMBDA +0, one block of zero samples, one update skipped with "
+                "alpha = +0; phase 2: CLEAR, STOP, LAMBDA 0xBF7D71 and LAMBDA_INV 0x7F7FFF, INIT "
+                "(publication 2), RUN, one block of zero samples, one update skipped with alpha = -0.99; "
+                "FLAGS ALPHA_SKIP alone after each",
+                seed=113, regs=regs)
+    records = case.given_block(0, (zero, zero), (zero, zero))
+    assert records[0].skipped and records[0].alpha == 0.0
+    assert case.model.flags == dm.FLAG_ALPHA_SKIP
+    negative = regs.with_values(lambda_=0xBF7D71, lambda_inv=0x7F7FFF)
+    case.next_phase(negative, ["lambda_", "lambda_inv"])
+    records = case.given_block(len(case.publications) - 1, (zero, zero), (zero, zero), registers=negative)
+    assert records[0].skipped and records[0].alpha == f24.decode(0xBF7D71)
+    assert case.model.flags == dm.FLAG_ALPHA_SKIP
+    return case
+
+
+# Sustained adaptation at the register defaults towards a fixed target set,
+# block i observed under publication i - 1 as the bench sends it. The drive
+# changes from block to block over the range that adaptation is specified
+# for.
+SUSTAIN_DRIVES = [("rms", 0.22), ("rms", 0.16), ("rms", 0.1), ("rms", 0.28), ("rms", 0.35),
+                  ("uniform", 12000), ("uniform", 20000), ("rms", 0.22), ("rms", 0.1), ("rms", 0.35)]
+SUSTAIN_BOUND = 0.05
+SUSTAIN_SETTLED_BOUND = 0.01
+SUSTAIN_SETTLED_FROM = 3
+
+
+def double_words(values):
+    return [f"{struct.unpack('<Q', struct.pack('<d', float(value)))[0]:016X}" for value in values]
+
+
+def sustain():
+    regs = dm.Registers()
+    case = Case("sustain", "10 blocks of 238 updates at the register defaults, pipelined, towards a fixed "
+                "target set, I and Q independent at 0.1 to 0.35 of full scale rms or uniform within "
+                "+-12,000 and +-20,000",
+                seed=114, regs=regs)
+    case.plant = pl.TargetPlant(pl.target_set(case.rng))
+    residual = []
+    lines = double_words(np.stack([np.conj(case.plant.target).real, np.conj(case.plant.target).imag], 1).ravel())
+    upper = np.triu_indices(dm.SIZE)
+    for index, drive in enumerate(SUSTAIN_DRIVES):
+        x = pl.white_reference(case.rng, **{"rms" if drive[0] == "rms" else "limit": drive[1]})
+        send_after = max(index - 1, 0)
+        words = case.model.wcap_words(send_after)
+        y = case.plant.respond(*x, regs.taps, words)
+        case.blocks.append(Block(send_after, regs.align_delay, regs.update_count, 0, x, y))
+        case.model.run_block(*x, *y, words, regs.taps, regs)
+        residual.append(case.plant.residual(*x, regs.taps, case.publications[-1]))
+
+        phi_i, phi_q = dm.basis(*x, regs.taps)
+        u = pl.regressors(phi_i, phi_q, dm.FIRST_SAMPLE)
+        gram = (u.conj().T @ u)[upper]
+        lines += double_words(np.stack([gram.real, gram.imag], 1).ravel())
+    assert max(residual) < SUSTAIN_BOUND, residual
+    assert max(residual[SUSTAIN_SETTLED_FROM:]) < SUSTAIN_SETTLED_BOUND, residual
+    assert any(record.skipped for record in case.model.records)
+    case.extra_files["resid.hex"] = lines
+    case.residual = residual
+    return case
+
+
 CASES = [workload, converge, midwrite, core_reset, ring_reset, tagswitch, commands, alpha_ovf,
-         limits, recapture, plimit]
+         limits, recapture, plimit, window, skip_flags, sustain]
 
 
 def main():

@@ -746,6 +746,32 @@ def test_converge_case_against_float64_rls():
     assert np.abs(published - reference).max() < 0.01 * np.abs(reference).max()
 
 
+def test_sustain_case_residuals():
+    """The residual that the bench forms from resid.hex and the published
+    words stays within the case's bounds and equals the plant's."""
+    import make_cases as mc
+    words = np.array(read_hex("sustain", "resid.hex"), dtype=np.uint64).view(np.float64)
+    target = words[0:2 * dm.SIZE:2] + 1j * words[1:2 * dm.SIZE:2]
+    coef = np.array(read_hex("sustain", "coef.hex")).reshape(-1, 32)
+    sets = np.vectorize(signed)(coef & 0x3FFFF, 18) + 1j * np.vectorize(signed)(coef >> 18, 18)
+    upper = np.triu_indices(dm.SIZE)
+    size = len(upper[0])
+    start = np.eye(dm.SIZE, dtype=complex)[0]
+
+    residual = []
+    for block in range(len(mc.SUSTAIN_DRIVES)):
+        flat = words[2 * dm.SIZE + 2 * size * block: 2 * dm.SIZE + 2 * size * (block + 1)]
+        gram = np.zeros((dm.SIZE, dm.SIZE), dtype=complex)
+        gram[upper] = flat[0::2] + 1j * flat[1::2]
+        gram = gram + np.conj(np.triu(gram, 1)).T
+        v = target - sets[block + 1] / 32768.0
+        v0 = target - start
+        residual.append(float(np.sqrt(np.real(np.vdot(v, gram @ v)) / np.real(np.vdot(v0, gram @ v0)))))
+    assert max(residual) < mc.SUSTAIN_BOUND
+    assert max(residual[mc.SUSTAIN_SETTLED_FROM:]) < mc.SUSTAIN_SETTLED_BOUND
+    assert residual == pytest.approx(mc.build(mc.sustain).residual, rel=1e-9)
+
+
 def test_limits_case_leaves_half_unit_ties():
     """Publication 1 of the limits case holds w_i = (phi_i, phi_i) / 2^16 for
     phi = 3, 1, -1, so coef_i and coef_q are exact ties, rounded up."""
