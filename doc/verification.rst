@@ -157,8 +157,11 @@ window         UPDATE_COUNT 1, ALIGN_DELAY 0, and the observation stream valid w
                when RUN comes about 600 cycles after INIT's publication. Blocks 2 to
                4 are each sent for exactly 256 cycles from the cycle after the
                coef_last of publications 1 to 3, the earliest x(0) of the
-               specification, section 2.7. WINDOW_DISCARDS must read 0 after each of
-               their windows and at the end, and every set is compared.
+               specification, section 2.7. Then block 5 runs at UPDATE_COUNT 4 with
+               block 6 behind it, a STOP in update 2 of block 5 publishes it and
+               frees its bank, and block 7 is sent from the cycle after that
+               coef_last while stopped. WINDOW_DISCARDS must read 0 after each of
+               these windows and at the end, and every set is compared.
 skip_flags     Two phases of one block of zero samples at UPDATE_COUNT 1: LAMBDA +0,
                so alpha = +0, and LAMBDA 0xBF7D71 (-0.99) with LAMBDA_INV 0x7F7FFF, so
                alpha = -0.99. Each update is skipped without an overflow in pass 1 or

@@ -1758,6 +1758,7 @@ module tb_boninite_dpd;
     // every cycle.
     task automatic run_window();
       int         next_entry;
+      int         stop_block;
       logic [7:0] discards;
       reset_both();
       check_register(REG_ID, 8'hD7, "ID");
@@ -1772,7 +1773,8 @@ module tb_boninite_dpd;
       while (core_edge < pub_end_edge[0] + 600 - 22)
         @(posedge core_clk);
       run_command();
-      for (int block = 2; block < block_total; block++) begin
+      stop_block = int'(meta_memory[6]);
+      for (int block = 2; block < stop_block; block++) begin
         arm_block(block, 1'b1, -1);
         wait_block_sent(block, block - 1, 1);
         settle();
@@ -1780,8 +1782,21 @@ module tb_boninite_dpd;
         expect_equal($sformatf("WINDOW_DISCARDS after the window of block %0d, %0d publications", block, pub_count),
                      longint'(discards), 0);
       end
-      wait_publications(pub_total, block_timeout(1) * 3, "last block");
-      check_block_schedule(2, block_total - 1, 3);
+      wait_publications(stop_block + 1, block_timeout(1) * 3, $sformatf("publication %0d", stop_block));
+      check_block_schedule(2, stop_block - 1, 3);
+
+      // With both banks full, a STOP in update 2 publishes the block and
+      // frees its bank, the next to fill, and the next window opens in the
+      // cycle after that publication's coef_last while stopped.
+      run_blocks(stop_block, stop_block + 1);
+      write_control_at(block_ready_edge[stop_block] + 5750, CMD_STOP, $sformatf("STOP in update 2 of block %0d", stop_block));
+      arm_block(stop_block + 2, 1'b1, -1);
+      wait_block_sent(stop_block + 2, stop_block + 1, 1);
+      settle();
+      check_register(REG_STATUS, STATUS_INITIALIZED, "STATUS after the STOP that published");
+      check_register(REG_WINDOW_DISCARDS, 8'h00, $sformatf("WINDOW_DISCARDS after the window of block %0d", stop_block + 2));
+      run_command();
+      wait_publications(pub_total, block_timeout(8), "last block");
       final_checks(STATUS_INITIALIZED | STATUS_RUNNING);
     endtask
 

@@ -555,12 +555,19 @@ def plimit():
 
 
 def window():
+    regs = base_registers(update_count=1, align_delay=0)
     case = Case("window", "UPDATE_COUNT 1, ALIGN_DELAY 0; blocks 0 and 1 sent from the cycle after INIT's "
                 "coef_last and 270 cycles after it, RUN about 600 cycles after INIT's publication, then "
-                "blocks 2 to 4 each sent from the cycle after the coef_last of publications 1 to 3",
-                seed=112, regs=base_registers(update_count=1, align_delay=0))
+                "blocks 2 to 4 each sent from the cycle after the coef_last of publications 1 to 3; block 5 "
+                "written with UPDATE_COUNT 4 and block 6 sent behind it, block 5 stopped in its update 2, "
+                "block 7 sent from the cycle after the coef_last of that publication while stopped, then RUN",
+                seed=112, regs=regs, event_block=5)
     for send_after in (0, 0, 1, 2, 3):
         case.block(send_after)
+    longer = regs.with_values(update_count=4)
+    assert len(case.block(5, registers=longer, write=True, stop_after=2)) == 2
+    assert len(case.block(5, registers=longer)) == 4
+    assert len(case.block(6, registers=longer)) == 4
     return case
 
 
