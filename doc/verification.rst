@@ -110,13 +110,17 @@ commands       RUN before INIT and INIT while running are refused with CMD_REFUS
                FLAGS read that must still show CMD_REFUSED, with the CLEARs started
                on each ring-edge phase. Then the STOP search below runs on blocks of
                one update.
-alpha_ovf      Phase 1: LAMBDA = -1.0 makes alpha negative, every update is skipped,
-               ALPHA_SKIP is set and the sets stay at INIT's. Phase 2 (CLEAR, STOP,
-               INIT): DELTA_INV = 2^120 saturates products and sets OVERFLOW. Phase 3:
-               one update whose t_0 rounds up only through its sticky bit, with w_0
-               near 3.5 so that alpha's last bit reaches the words. Phase 4: one update
-               whose pass-2 diagonal sums carry past the largest finite value in lane
-               1 alone, and FLAGS must read OVERFLOW. Phase 5: one update whose alpha
+alpha_ovf      Phase 1: LAMBDA = -1.0 makes alpha negative, every update of block 0
+               is skipped, ALPHA_SKIP is set and its set stays at INIT's. In block 1
+               a skipped update restarts P from DELTA_INV, and the next update runs
+               on the restarted P, where it would be skipped on the P that the first
+               update left. Phase 2 (CLEAR, STOP, INIT): DELTA_INV = 2^120 saturates
+               products and sets OVERFLOW. Phase 3: one update whose t_0 rounds up
+               only through its sticky bit, with w_0 near 3.5 so that alpha's last
+               bit reaches the words. Phase 4: one update whose alpha lies above
+               LAMBDA and below the lambda of 1.0 that the P_LIMIT decision sets, so
+               it is skipped, and FLAGS must read ALPHA_SKIP and P_LIMIT. Phase 5:
+               one update whose alpha
                is 2^-63 (1 + 2^-15), exponent field 64 and fraction 1, and w_0 = 3
                exactly. Phase 6: one update in which LAMBDA cancels rows 0 to 23, so
                that alpha = t_24 + t_28, with t_28 60 units of 2^-30 below its
@@ -137,6 +141,38 @@ plimit         Weak traffic at lambda 0.99 with P_LIMIT = 2^12, so P's diagonal
 ring           Every register written and read back, defaults, unmapped addresses
                read zero, frames with HOP other than zero pass with HOP decremented
                and act nowhere, short and long frames are dropped, ID reads 0xD7.
+=============  ==========================================================================
+
+The sign-off bench takes at most twelve runs, so the three runs below are
+further runs of the same bench, listed as an extra bench in the macro's
+sign-off configuration. The sign-off's coverage and mutant checks run them,
+its bench check does not, and they do not count at a release.
+
+=============  ==========================================================================
+Run            Purpose and expected outcome
+=============  ==========================================================================
+window         UPDATE_COUNT 1, ALIGN_DELAY 0, and the observation stream valid with
+               CHAIN's tag in every cycle. Block 0 is sent from the cycle after INIT's
+               coef_last and block 1 from 270 cycles after it, so both banks are full
+               when RUN comes about 600 cycles after INIT's publication. Blocks 2 to
+               4 are each sent for exactly 256 cycles from the cycle after the
+               coef_last of publications 1 to 3, the earliest x(0) of the
+               specification, section 2.7. Then block 5 runs at UPDATE_COUNT 4 with
+               block 6 behind it, a STOP in update 2 of block 5 publishes it and
+               frees its bank, and block 7 is sent from the cycle after that
+               coef_last while stopped. WINDOW_DISCARDS must read 0 after each of
+               these windows and at the end, and every set is compared.
+skip_flags     Two phases of one block of zero samples at UPDATE_COUNT 1: LAMBDA +0,
+               so alpha = +0, and LAMBDA 0xBF7D71 (-0.99) with LAMBDA_INV 0x7F7FFF, so
+               alpha = -0.99. Each update is skipped without an overflow in pass 1 or
+               alpha, and FLAGS must read ALPHA_SKIP alone (0x02) after each block.
+               TURNAROUND_MAX is not read, because a skipped update has no pass 2.
+sustain        Ten blocks of 238 updates at the register defaults, pipelined, from a
+               closed loop of the model towards a fixed target set (tests/cases
+               README, section 3). Every set is compared. The bench also forms the
+               residual of each published set over its block's own regressors,
+               relative to INIT's set, from the words on the ports. It must stay
+               below 0.05 in every block and below 0.01 from the fourth block on.
 =============  ==========================================================================
 
 The specification gives no delay from RUN to the first update of a block
@@ -559,9 +595,11 @@ Number  Mutant                                 Caught by
         clock                                  14, so it takes the same value half a cycle early. The
                                                slots are read only as w_cap by the a priori error in pass
                                                2, and no update runs during a publication.
-27      dpd_fadd line 157: far-path overflow   alpha_ovf, phase 4. Order 3's diagonal sums in lane 1 carry
-        test stuck at 0 (u_lane1.u_add_re)     out with no rounding carry, leave exponent 255 unflagged,
-                                               and FLAGS reads 0 instead of OVERFLOW at the end.
+27      dpd_fadd line 157: far-path overflow   None. A pass-2 sum on the diagonal grows past lambda_inv P_ii
+        test stuck at 0 (u_lane1.u_add_re)     only where P_ii is negative, and an update from INIT or from
+                                               a restart, whose P is DELTA_INV I, then has alpha below
+                                               lambda and is skipped. No run now carries a sum of this adder
+                                               past the largest finite value.
 29      dpd_fmul line 144: bit 1 of step       None, and the mutant is equivalent. step is 2 only when a
         stuck at 0 (u_lane1.u_mul_l_im)        significand product of at least 2 rounds up to 4, which
                                                needs at least 4 - 2^-15. The largest product,
@@ -690,3 +728,9 @@ sign-off bench check, and it moves with the load of the machine. After the
 third table's checks it read 30.6 s in a bench check run alone, and 39.7 s
 in the bench check of a lock, design, bench and coverage run, in which the
 workload run alone took 20.4 s instead of 14.1 s.
+
+The figures above were taken before the skip test of the specification,
+section 2.4, compared alpha with lambda and restarted P. Phase 4 of alpha_ovf
+now covers that test, and no run catches survivor 27 of the second draw any
+more (second table), so that draw would catch at most 25 of 30 over all
+modules, under the bar. The draws have not been run again since.

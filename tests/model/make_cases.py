@@ -5,6 +5,7 @@
 
 import argparse
 import pathlib
+import struct
 from dataclasses import dataclass, field
 
 import numpy as np
@@ -86,6 +87,7 @@ class Case:
     phase2_publication: int = 0
     event_block: int = 0xFF
     phases: list = field(default_factory=list)
+    extra_files: dict = field(default_factory=dict)
 
     def __post_init__(self):
         self.rng = np.random.default_rng(self.seed)
@@ -190,6 +192,8 @@ def render_case(case):
         for phase in case.phases + [dict(flags=0, publication=0)] * (5 - len(case.phases)):
             values += [phase["flags"], phase["publication"]]
     put("meta.hex", [f"// sequence: {case.sequence}", lines] + [f"{value:02X}" for value in values])
+    for name, extra in case.extra_files.items():
+        put(name, extra)
     return files
 
 
@@ -309,21 +313,27 @@ def commands():
 def alpha_ovf():
     minus_one = f24.encode(-1.0)[0]
     regs = base_registers(update_count=4, lambda_=minus_one, lambda_inv=minus_one, delta_inv=f24.ONE)
-    case = Case("alpha_ovf", "phase 1: lambda -1, blocks 0 and 1 pipelined, every update skipped; "
+    case = Case("alpha_ovf", "phase 1: lambda -1, blocks 0 and 1 pipelined, every update of block 0 "
+                "skipped, block 1 with updates 1 and 3 run and updates 2 and 4 skipped, so that update 3 runs "
+                "on the restarted P; "
                 "phase 2: CLEAR, STOP, second register list, INIT (publication 3), RUN, blocks 2 and 3 "
                 "pipelined with DELTA_INV 2^120; phase 3: the same with the third list, block 4 of one "
                 "update whose t_0 is rounded up by its sticky bit alone; phase 4: the same with the fourth "
-                "list, block 5 of one update whose pass-2 sums on the diagonal carry past the largest "
-                "finite value in lane 1 only; phase 5: the same with the fifth list, block 6 of one update "
+                "list, block 5 of one update whose alpha lies between LAMBDA and the lambda of 1.0 that the "
+                "P_LIMIT decision sets, so that it is skipped; phase 5: the same with the fifth list, "
+                "block 6 of one update "
                 "whose alpha is 2^-63 (1 + 2^-15); phase 6: the same with the sixth list, block 7 of one "
                 "update whose alpha is t_24 + t_28, with t_28 60 units of 2^-30 below a rounding step; "
                 "phase 7: the same with the seventh list, block 8, the samples of block 5 with two updates, "
                 "whose second update finds P's diagonal above P_LIMIT in lane 0 only",
                 seed=108, regs=regs)
-    for send_after in (0, 0):
-        records = case.block(send_after, rms=0.1, peak=0.3)
-        assert all(record.skipped for record in records)
-    assert all((words == case.publications[0]).all() for words in case.publications)
+    records = case.block(0, rms=0.1, peak=0.3)
+    assert all(record.skipped for record in records)
+    assert (case.publications[1] == case.publications[0]).all()
+    records = case.given_block(0, *restart_block(regs.taps), registers=regs)
+    assert [record.skipped for record in records] == [False, True, False, True]
+    assert not (case.publications[2] == case.publications[1]).all()
+    assert case.model.flags == dm.FLAG_ALPHA_SKIP
 
     lam, lam_inv = lam_bits(0.99)
     changed = regs.with_values(lambda_=lam, lambda_inv=lam_inv, delta_inv=f24.encode(2.0 ** 120)[0],
@@ -338,13 +348,15 @@ def alpha_ovf():
     case.given_block(len(case.publications) - 1, *sticky_block(), registers=sticky)
     assert case.model.flags == 0
 
-    carry = sticky.with_values(**CARRY_REGISTERS)
-    case.next_phase(carry, ["lambda_", "lambda_inv", "delta_inv", "taps"])
-    case.given_block(len(case.publications) - 1, *carry_block(), registers=carry)
-    assert case.model.flags == dm.FLAG_OVERFLOW
+    limited = sticky.with_values(**LIMITED_SKIP_REGISTERS)
+    case.next_phase(limited, ["lambda_", "lambda_inv", "delta_inv", "p_limit", "taps"])
+    records = case.given_block(len(case.publications) - 1, *carry_block(), registers=limited)
+    assert records[0].limited and records[0].skipped
+    assert f24.decode(limited.lambda_) < records[0].alpha < 1.0
+    assert case.model.flags == dm.FLAG_ALPHA_SKIP | dm.FLAG_P_LIMIT
 
-    recip = carry.with_values(**RECIP_REGISTERS)
-    case.next_phase(recip, ["lambda_", "lambda_inv", "delta_inv", "taps"])
+    recip = limited.with_values(**RECIP_REGISTERS)
+    case.next_phase(recip, ["lambda_", "lambda_inv", "delta_inv", "p_limit", "taps"])
     records = case.given_block(len(case.publications) - 1, *recip_block(), registers=recip)
     assert f24.encode(records[0].alpha)[0] == RECIP_ALPHA
     assert case.publications[-1][0][0] == 3 * 2 ** 15
@@ -409,20 +421,36 @@ def sticky_block():
     return single_sample(18, (725, 3), (-1074, 1423))
 
 
-# Block of one update from INIT whose pass-2 sums on the diagonal carry past
-# the largest finite value in lane 1 and stay below it in lane 0. With P =
-# -(2 - 2^-15) I and LAMBDA_INV = 2^127, lambda_inv P_ii is exactly the
-# negative largest finite value, and P'_ii adds -h |pi_i|^2 to it. The
-# samples -3a, 2a, 2a, 2a, -a, -a, -a (a = 3277) and every tap at 0x7FFF make
-# each basis value of n = 15 to 18 the sum of v_k over these samples, which
-# is a^k (-3^k + 3 * 2^k - 3): zero for orders 1 and 2, and for orders 3 to 8
-# -198, -119, -50, -18, -7 and -2 units. Lane 1 holds orders 3, 4, 6 and 8,
-# lane 0 orders 1, 2, 5 and 7. LAMBDA = 4 puts h |pi_i|^2 at 1.2 units in the
-# last place of the largest value for order 3, so its sums carry out with no
-# rounding carry, at 0.43 units for order 4 and at 0.08 or less in lane 0, so
-# those round back to the largest value. y is zero, so w stays at INIT's set.
-CARRY_REGISTERS = dict(lambda_=f24.encode(4.0)[0], lambda_inv=f24.encode(2.0 ** 127)[0],
-                       delta_inv=f24.neg(f24.encode(2.0 - 2.0 ** -15)[0]), taps=(0x7FFF,) * 8)
+# Block of four updates from INIT with P = I, LAMBDA = LAMBDA_INV = -1. Two
+# samples near full scale make alpha 0.84 in update 1, which runs. With
+# lambda_inv = -1 the rows that it touches turn negative, so update 2 finds
+# alpha = -0.80, is skipped and restarts P from DELTA_INV = 1.0. Update 3
+# then finds alpha = 0.67 and runs. On the P that update 1 left it would be
+# skipped too, and its step would be missing from publication 2. y is
+# phi_1 offset by (-1200, 900) units, so that every update that runs moves w.
+def restart_block(taps):
+    x_i = np.zeros(dm.BLOCK, dtype=np.int64)
+    x_q = np.zeros(dm.BLOCK, dtype=np.int64)
+    x_i[[6, 10]] = (-30288, 29440)
+    x_q[[6, 10]] = (-4384, -8992)
+    phi_i, phi_q = dm.basis(x_i, x_q, taps)
+    return (x_i, x_q), (phi_i[0] - 1200, phi_q[0] + 900)
+
+
+# Samples -3a, 2a, 2a, 2a, -a, -a, -a (a = 3277) with every tap at 0x7FFF
+# make each basis value of n = 15 to 18 the sum of v_k over these samples,
+# which is a^k (-3^k + 3 * 2^k - 3): zero for orders 1 and 2, and for orders
+# 3 to 8 -198, -119, -50, -18, -7 and -2 units. Lane 1 holds orders 3, 4, 6
+# and 8, lane 0 orders 1, 2, 5 and 7. y is zero, so w stays at INIT's set.
+#
+# In phase 4 the block has one update from P = -(2 - 2^-15) I. P_LIMIT is
+# the negative largest finite value, so the diagonal lies above it, the
+# update runs with lambda = 1 and alpha = 1 - (2 - 2^-15) |u|^2 is about
+# 0.9996. That is above LAMBDA = 0.5 and below the lambda in use, so the
+# update is skipped with ALPHA_SKIP and P_LIMIT.
+LIMITED_SKIP_REGISTERS = dict(lambda_=f24.encode(0.5)[0], lambda_inv=f24.encode(2.0)[0],
+                              delta_inv=f24.neg(f24.encode(2.0 - 2.0 ** -15)[0]),
+                              p_limit=f24.neg(f24.MAX_FINITE), taps=(0x7FFF,) * 8)
 
 
 def carry_block():
@@ -444,7 +472,7 @@ def carry_block():
 # Q3.15 units more. One that took it for zero would give the largest finite
 # value, and w_0 would saturate.
 RECIP_ALPHA = 0x200001
-RECIP_REGISTERS = dict(lambda_=f24.encode(2.0 ** -114)[0], lambda_inv=f24.ONE,
+RECIP_REGISTERS = dict(lambda_=f24.encode(2.0 ** -114)[0], lambda_inv=f24.ONE, p_limit=f24.MAX_FINITE,
                        delta_inv=f24.encode(2.0 ** -33 * (1 + 2.0 ** -15))[0], taps=(0x7FFF, 0, 0, 0, 0, 0, 0, 0))
 
 
@@ -526,8 +554,90 @@ def plimit():
     return case
 
 
+def window():
+    regs = base_registers(update_count=1, align_delay=0)
+    case = Case("window", "UPDATE_COUNT 1, ALIGN_DELAY 0; blocks 0 and 1 sent from the cycle after INIT's "
+                "coef_last and 270 cycles after it, RUN about 600 cycles after INIT's publication, then "
+                "blocks 2 to 4 each sent from the cycle after the coef_last of publications 1 to 3; block 5 "
+                "written with UPDATE_COUNT 4 and block 6 sent behind it, block 5 stopped in its update 2, "
+                "block 7 sent from the cycle after the coef_last of that publication while stopped, then RUN",
+                seed=112, regs=regs, event_block=5)
+    for send_after in (0, 0, 1, 2, 3):
+        case.block(send_after)
+    longer = regs.with_values(update_count=4)
+    assert len(case.block(5, registers=longer, write=True, stop_after=2)) == 2
+    assert len(case.block(5, registers=longer)) == 4
+    assert len(case.block(6, registers=longer)) == 4
+    return case
+
+
+def skip_flags():
+    zero = np.zeros(dm.BLOCK, dtype=np.int64)
+    regs = base_registers(update_count=1, lambda_=0x000000)
+    case = Case("skip_flags", "phase 1: LAMBDA +0, one block of zero samples, one update skipped with "
+                "alpha = +0; phase 2: CLEAR, STOP, LAMBDA 0xBF7D71 and LAMBDA_INV 0x7F7FFF, INIT "
+                "(publication 2), RUN, one block of zero samples, one update skipped with alpha = -0.99; "
+                "FLAGS ALPHA_SKIP alone after each",
+                seed=113, regs=regs)
+    records = case.given_block(0, (zero, zero), (zero, zero))
+    assert records[0].skipped and records[0].alpha == 0.0
+    assert case.model.flags == dm.FLAG_ALPHA_SKIP
+    negative = regs.with_values(lambda_=0xBF7D71, lambda_inv=0x7F7FFF)
+    case.next_phase(negative, ["lambda_", "lambda_inv"])
+    records = case.given_block(len(case.publications) - 1, (zero, zero), (zero, zero), registers=negative)
+    assert records[0].skipped and records[0].alpha == f24.decode(0xBF7D71)
+    assert case.model.flags == dm.FLAG_ALPHA_SKIP
+    return case
+
+
+# Sustained adaptation at the register defaults towards a fixed target set,
+# block i observed under publication i - 1 as the bench sends it. The drive
+# changes from block to block over the range that adaptation is specified
+# for.
+SUSTAIN_DRIVES = [("rms", 0.22), ("rms", 0.16), ("rms", 0.1), ("rms", 0.28), ("rms", 0.35),
+                  ("uniform", 12000), ("uniform", 20000), ("rms", 0.22), ("rms", 0.1), ("rms", 0.35)]
+SUSTAIN_BOUND = 0.05
+SUSTAIN_SETTLED_BOUND = 0.01
+SUSTAIN_SETTLED_FROM = 3
+
+
+def double_words(values):
+    return [f"{struct.unpack('<Q', struct.pack('<d', float(value)))[0]:016X}" for value in values]
+
+
+def sustain():
+    regs = dm.Registers()
+    case = Case("sustain", "10 blocks of 238 updates at the register defaults, pipelined, towards a fixed "
+                "target set, I and Q independent at 0.1 to 0.35 of full scale rms or uniform within "
+                "+-12,000 and +-20,000",
+                seed=114, regs=regs)
+    case.plant = pl.TargetPlant(pl.target_set(case.rng))
+    residual = []
+    lines = double_words(np.stack([np.conj(case.plant.target).real, np.conj(case.plant.target).imag], 1).ravel())
+    upper = np.triu_indices(dm.SIZE)
+    for index, drive in enumerate(SUSTAIN_DRIVES):
+        x = pl.white_reference(case.rng, **{"rms" if drive[0] == "rms" else "limit": drive[1]})
+        send_after = max(index - 1, 0)
+        words = case.model.wcap_words(send_after)
+        y = case.plant.respond(*x, regs.taps, words)
+        case.blocks.append(Block(send_after, regs.align_delay, regs.update_count, 0, x, y))
+        case.model.run_block(*x, *y, words, regs.taps, regs)
+        residual.append(case.plant.residual(*x, regs.taps, case.publications[-1]))
+
+        phi_i, phi_q = dm.basis(*x, regs.taps)
+        u = pl.regressors(phi_i, phi_q, dm.FIRST_SAMPLE)
+        gram = (u.conj().T @ u)[upper]
+        lines += double_words(np.stack([gram.real, gram.imag], 1).ravel())
+    assert max(residual) < SUSTAIN_BOUND, residual
+    assert max(residual[SUSTAIN_SETTLED_FROM:]) < SUSTAIN_SETTLED_BOUND, residual
+    assert any(record.skipped for record in case.model.records)
+    case.extra_files["resid.hex"] = lines
+    case.residual = residual
+    return case
+
+
 CASES = [workload, converge, midwrite, core_reset, ring_reset, tagswitch, commands, alpha_ovf,
-         limits, recapture, plimit]
+         limits, recapture, plimit, window, skip_flags, sustain]
 
 
 def main():

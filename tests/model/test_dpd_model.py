@@ -496,6 +496,43 @@ def test_alpha_skip_and_overflow():
     assert model.flags == dm.FLAG_OVERFLOW
 
 
+def skip_trial(p_diagonal, lam, p_limit=0x7F7FFF, delta_inv=f24.encode(4.0)[0]):
+    """One update with u_0 = 0.5, u_1 = 0 and P = diag(p_diagonal). alpha
+    is lambda + p_0 / 4, with lambda = 1 when p_1 is above P_LIMIT."""
+    model = dm.Dpd(trace=True)
+    model.init(f24.ONE)
+    model.p_re = np.diag(np.array(p_diagonal + [1.0] * (dm.SIZE - len(p_diagonal))))
+    u_re = np.zeros(dm.SIZE)
+    u_re[0] = 0.5
+    w_before = model.w_re.copy()
+    regs = dm.Registers(lambda_=f24.encode(lam)[0], lambda_inv=f24.encode(1 / lam)[0], p_limit=p_limit,
+                        delta_inv=delta_inv)
+    model.update(u_re, np.zeros(dm.SIZE), 0.25, 0.0, w_before.copy(), np.zeros(dm.SIZE), regs)
+    return model, model.records[0], w_before
+
+
+def test_skip_below_lambda_restarts_p():
+    # alpha = 0.99 - 0.0625, positive and below lambda: P restarts from the
+    # update's own DELTA_INV and w stays
+    model, record, w_before = skip_trial([-0.25], 0.99)
+    assert record.skipped and 0 < record.alpha < 0.99
+    assert model.flags == dm.FLAG_ALPHA_SKIP
+    assert (model.p_re == 4.0 * np.eye(dm.SIZE)).all() and not model.p_im.any()
+    assert (model.w_re == w_before).all() and not model.w_im.any()
+
+    # alpha equal to lambda is not skipped
+    model, record, _ = skip_trial([0.0], 0.99)
+    assert record.alpha == f24.decode(f24.encode(0.99)[0]) and not record.skipped
+    assert model.flags == 0
+
+    # the test takes lambda after the P_LIMIT decision: alpha = 1 - 0.0625
+    # lies above LAMBDA 0.5 and below the lambda of 1.0 that the update runs
+    # with
+    model, record, _ = skip_trial([-0.25, 8.0], 0.5, p_limit=f24.encode(4.0)[0])
+    assert record.limited and record.skipped and 0.5 < record.alpha < 1.0
+    assert model.flags == dm.FLAG_ALPHA_SKIP | dm.FLAG_P_LIMIT
+
+
 def test_two_published_slots():
     rng = np.random.default_rng(9)
     model = dm.Dpd()
@@ -572,6 +609,92 @@ def test_float64_rls_agrees():
 
 
 # ===========================================================================
+# Sustained adaptation
+# ===========================================================================
+
+SUSTAIN_BLOCKS = 10
+
+
+def sustain(seed, drive, lam=None, delta=None):
+    """Closed loop of ten blocks of 238 updates towards a fixed target set.
+    drive is ("rms", fraction of full scale) or ("uniform", limit). Returns
+    each block's residual and its residual in double precision."""
+    regs = dm.Registers()
+    if lam is not None:
+        lam_bits = f24.encode(lam)[0]
+        regs = regs.with_values(lambda_=lam_bits, lambda_inv=f24.frecip(lam_bits)[0],
+                                delta_inv=f24.encode(delta)[0])
+    lam = f24.decode(regs.lambda_)
+    rng = np.random.default_rng(seed)
+    plant = pl.TargetPlant(pl.target_set(rng))
+    model = dm.Dpd()
+    model.init(regs.delta_inv)
+
+    # Double precision on the same samples, with unquantized observations.
+    # Its P grows without bound below LAMBDA 1.0, so it runs only at 1.0.
+    p = f24.decode(regs.delta_inv) * np.eye(dm.SIZE, dtype=complex)
+    w = np.eye(dm.SIZE, dtype=complex)[0]
+    start = w.copy()
+
+    residual, exact = [], []
+    for _ in range(SUSTAIN_BLOCKS):
+        x_i, x_q = pl.white_reference(rng, **{"rms" if drive[0] == "rms" else "limit": drive[1]})
+        words = model.publications[-1]
+        y_i, y_q = plant.respond(x_i, x_q, regs.taps, words)
+        model.run_block(x_i, x_q, y_i, y_q, words, regs.taps, regs)
+        residual.append(plant.residual(x_i, x_q, regs.taps, model.publications[-1]))
+        if lam != 1.0:
+            continue
+
+        phi_i, phi_q = dm.basis(x_i, x_q, regs.taps)
+        regressors = pl.regressors(phi_i, phi_q, dm.FIRST_SAMPLE)
+        for u in regressors:
+            pi = p @ u
+            g = 1 / (lam + np.real(np.vdot(u, pi)))
+            p = p - g * np.outer(pi, np.conj(pi))
+            w = w + pi * g * np.vdot(u, plant.target - w)
+        exact.append(float(np.sqrt(np.mean(np.abs(regressors @ np.conj(plant.target - w)) ** 2)
+                                   / np.mean(np.abs(regressors @ np.conj(plant.target - start)) ** 2))))
+    return residual, exact
+
+
+# At the defaults the residual falls from 1 (INIT's set) to 0.005 to 0.02
+# in the first block and stays at 0.0004 to 0.005 from the second on, with
+# a few restarts of P in a run. With the conventional P update alone it
+# passed 1 within four to seven blocks in every one of these runs. The
+# bounds leave twice the largest residual seen: 0.05 for every block and
+# 0.01 once the first three blocks have converged.
+@pytest.mark.parametrize("seed, drive", [
+    (31, ("rms", 0.1)), (32, ("rms", 0.22)), (33, ("rms", 0.35)),
+    (34, ("uniform", 12000)), (35, ("uniform", 20000)),
+])
+def test_sustained_adaptation_at_defaults(seed, drive):
+    residual, _ = sustain(seed, drive)
+    assert max(residual) < 0.05, residual
+    assert max(residual[3:]) < 0.01, residual
+
+
+# LAMBDA 0.97 restarts P more often, and each restart sets the residual back
+# for a block to at most 0.04. At LAMBDA 1.0 and DELTA_INV 10,000 the
+# residual stays near 0.002. Every block must stay below 0.1. At LAMBDA 1.0
+# and DELTA_INV 1.0 the regularization never fades, so w leaves INIT's set
+# slowly, by the residual of the same algorithm in double precision (0.4 to
+# 0.05 over ten blocks), and float24 leaves up to 15 % more. There every
+# block must stay below 0.5 and within 30 % of double precision.
+@pytest.mark.parametrize("seed, drive, lam, delta", [
+    (41, ("rms", 0.1), 0.97, 1.0), (42, ("uniform", 20000), 0.97, 10000.0),
+    (43, ("rms", 0.1), 1.0, 1.0), (44, ("rms", 0.35), 1.0, 10000.0),
+])
+def test_sustained_adaptation_at_setting_corners(seed, drive, lam, delta):
+    residual, exact = sustain(seed, drive, lam, delta)
+    if lam == 1.0 and delta == 1.0:
+        assert max(residual) < 0.5, residual
+        assert all(a < 1.3 * b for a, b in zip(residual, exact)), (residual, exact)
+    else:
+        assert max(residual) < 0.1, residual
+
+
+# ===========================================================================
 # Case files
 # ===========================================================================
 
@@ -621,6 +744,32 @@ def test_converge_case_against_float64_rls():
     published = words_complex(words[-1])
     reference = np.conj(state[1])
     assert np.abs(published - reference).max() < 0.01 * np.abs(reference).max()
+
+
+def test_sustain_case_residuals():
+    """The residual that the bench forms from resid.hex and the published
+    words stays within the case's bounds and equals the plant's."""
+    import make_cases as mc
+    words = np.array(read_hex("sustain", "resid.hex"), dtype=np.uint64).view(np.float64)
+    target = words[0:2 * dm.SIZE:2] + 1j * words[1:2 * dm.SIZE:2]
+    coef = np.array(read_hex("sustain", "coef.hex")).reshape(-1, 32)
+    sets = np.vectorize(signed)(coef & 0x3FFFF, 18) + 1j * np.vectorize(signed)(coef >> 18, 18)
+    upper = np.triu_indices(dm.SIZE)
+    size = len(upper[0])
+    start = np.eye(dm.SIZE, dtype=complex)[0]
+
+    residual = []
+    for block in range(len(mc.SUSTAIN_DRIVES)):
+        flat = words[2 * dm.SIZE + 2 * size * block: 2 * dm.SIZE + 2 * size * (block + 1)]
+        gram = np.zeros((dm.SIZE, dm.SIZE), dtype=complex)
+        gram[upper] = flat[0::2] + 1j * flat[1::2]
+        gram = gram + np.conj(np.triu(gram, 1)).T
+        v = target - sets[block + 1] / 32768.0
+        v0 = target - start
+        residual.append(float(np.sqrt(np.real(np.vdot(v, gram @ v)) / np.real(np.vdot(v0, gram @ v0)))))
+    assert max(residual) < mc.SUSTAIN_BOUND
+    assert max(residual[mc.SUSTAIN_SETTLED_FROM:]) < mc.SUSTAIN_SETTLED_BOUND
+    assert residual == pytest.approx(mc.build(mc.sustain).residual, rel=1e-9)
 
 
 def test_limits_case_leaves_half_unit_ties():
@@ -706,39 +855,49 @@ def test_alpha_ovf_sticky_block():
     assert 2 ** 16 <= coef_i < 2 ** 17
 
 
-def test_alpha_ovf_carry_block():
-    """Phase 4 of alpha_ovf: lambda_inv P_ii - h |pi_i|^2 carries past the
-    largest finite value for order 3 (lane 1), and every other order stays
-    below half a unit in the last place."""
+def test_alpha_ovf_restart_block():
+    """Block 1 of alpha_ovf: update 2 is skipped and restarts P, so update 3
+    runs. Were P kept, update 3 would be skipped and publication 2 would
+    lack its step."""
     import make_cases as mc
-    from fractions import Fraction
-    (x_i, x_q), _ = mc.carry_block()
-    regs = mc.CARRY_REGISTERS
-    phi_i, phi_q = dm.basis(x_i, x_q, regs["taps"])
-    assert not phi_q.any()
-    assert (phi_i[:, 15:19] == np.array([0, 0, -198, -119, -50, -18, -7, -2])[:, None]).all()
 
-    u_re, _ = dm.regressor(phi_i, phi_q, dm.FIRST_SAMPLE)
-    delta_inv = regs["delta_inv"]
-    pi = [f24.fmul(delta_inv, f24.encode(value)[0])[0] for value in u_re]
-    t = [f24.fmul(f24.encode(value)[0], p)[0] for value, p in zip(u_re, pi)]
-    r = 0
-    for i in range(24):
-        r = f24.fadd(r, t[i])[0]
-    s = f24.fadd(f24.fadd(f24.fadd(t[24], t[25])[0], f24.fadd(t[26], t[27])[0])[0],
-                 f24.fadd(f24.fadd(t[28], t[29])[0], f24.fadd(t[30], t[31])[0])[0])[0]
-    alpha = f24.fadd(f24.fadd(r, regs["lambda_"])[0], s)[0]
-    h = f24.fmul(f24.frecip(alpha)[0], regs["lambda_inv"])[0]
+    class KeptP(dm.Dpd):
+        def restart(self, delta_inv):
+            if not self.initialized:
+                super().restart(delta_inv)
 
-    largest = f24.decode_exact(f24.MAX_FINITE)
-    unit = Fraction(2) ** 112
-    assert f24.decode_exact(f24.fmul(regs["lambda_inv"], delta_inv)[0]) == -largest
-    for i in range(dm.SIZE):
-        share = f24.decode_exact(f24.fmul(h, f24.fmul(pi[i], pi[i])[0])[0]) / unit
-        if i // dm.TAPS + 1 == 3:
-            assert 1 <= share < 2
-        else:
-            assert share < Fraction(1, 2)
+    regs = mc.alpha_ovf().regs
+    published = {}
+    for model in (dm.Dpd(trace=True), KeptP(trace=True)):
+        model.init(regs.delta_inv)
+        model.run_block(*mc.restart_block(regs.taps)[0], *mc.restart_block(regs.taps)[1],
+                        model.wcap_words(0), regs.taps, regs)
+        published[type(model)] = (model.publications[-1], [record.skipped for record in model.records])
+    words, skipped = published[dm.Dpd]
+    kept_words, kept_skipped = published[KeptP]
+    assert skipped == [False, True, False, True] and kept_skipped == [False, True, True, True]
+    assert np.abs(words - kept_words).max() > 100
+
+    coef = np.array(read_hex("alpha_ovf", "coef.hex")).reshape(-1, 32)
+    assert [int(word) for word in coef[2]] == [(int(q) & 0x3FFFF) << 18 | (int(i) & 0x3FFFF) for i, q in words]
+
+
+def test_alpha_ovf_limited_skip_block():
+    """Phase 4 of alpha_ovf: P = -(2 - 2^-15) I lies above P_LIMIT, so lambda
+    is 1 and alpha about 0.9996, above LAMBDA and below the lambda in use."""
+    import make_cases as mc
+    base = mc.base_registers()
+    regs = base.with_values(update_count=1, **mc.LIMITED_SKIP_REGISTERS)
+    model = dm.Dpd(trace=True)
+    model.init(regs.delta_inv)
+    model.run_block(*mc.carry_block()[0], *mc.carry_block()[1], model.wcap_words(0), regs.taps, regs)
+    record = model.records[0]
+    assert record.limited and record.skipped
+    assert f24.decode(regs.lambda_) < record.alpha < 1.0
+    assert model.flags == dm.FLAG_ALPHA_SKIP | dm.FLAG_P_LIMIT
+
+    meta = read_hex("alpha_ovf", "meta.hex")
+    assert meta[11] == dm.FLAG_ALPHA_SKIP | dm.FLAG_P_LIMIT
 
 
 def test_alpha_ovf_recip_block():
