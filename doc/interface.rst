@@ -70,7 +70,8 @@ read-only register is ignored.
 ===========
 
 The registers are listed in the table below. Multi-byte fields are little
-endian.
+endian. Bits outside a register's fields, CONTROL bits 7:4 included, are
+ignored on write and read zero.
 
 =========  ===============  =====  ==========  ==============================================
 Address    Name             Type   Default     Contents
@@ -91,7 +92,9 @@ Address    Name             Type   Default     Contents
                                                bit 2 CMD_REFUSED, bit 3 P_LIMIT
 0x42       WINDOW_DISCARDS  R                  discarded windows, saturating
 0x43       BLOCKS           R                  publications, INIT's included, modulo 256
-0x44       TURNAROUND_MAX   R                  largest turnaround since CLEAR, in cycles
+0x44       TURNAROUND_MAX   R                  largest turnaround since CLEAR, in cycles.
+                                               A skipped update has no turnaround and
+                                               leaves it unchanged.
 0x45-0x46  UPDATE_CYCLES    R                  cycles between the last two update starts
                                                within one block
 0x7F       ID               R      0xD7        identification
@@ -103,8 +106,10 @@ LAMBDA_INV the float24 reciprocal of LAMBDA, and DELTA_INV from 1.0 to 10,000
 to zero. The configuration
 registers are written in the ring domain and reach the core only at the next
 apply. The status registers are the ring-side snapshot, refreshed about every
-four ring cycles and at most eight ring cycles old, and zero after a ring
-reset until the next snapshot.
+four ring cycles. A byte read from them is at most eight ring cycles older
+than the edge at which it leaves on ring_out_data. They are zero after a ring
+reset until the next snapshot, which is taken five ring cycles after the ring
+logic's first edge out of reset while the core is ready.
 
 4 Actuator interface
 ====================
@@ -167,17 +172,27 @@ register, memory or port, or states that the order is free.
 ================================================  ==================================================
 Case                                              Outcome
 ================================================  ==================================================
-A frame writes a register while an apply loads    The load happens at a frame boundary or within four
-the shadow copy                                   core cycles of a CONTROL write, before any later
-                                                  frame can write. Every write that ended before the
-                                                  toggle is loaded, and none that ends after it.
+A frame writes a register while an apply loads    The load happens within four core cycles of the
+the shadow copy                                   apply toggle, before any later frame can write.
+                                                  Every write that ended before the toggle is
+                                                  loaded, and none that ends after it.
 A CONTROL write while a command is pending        The new command is refused, CMD_REFUSED is set and
                                                   the pending command acts as if alone. Register
                                                   values of the write are still loaded.
+A CONTROL write while the reload after a core     The write's command is loaded once. The reload
+reset waits                                       clears the command field in the cycle of its own
+                                                  toggle, so it carries no command.
 STOP while the last update of a block runs        The block ends once and is published once.
-INIT while RUNNING, or during INITIALIZING        Refused, CMD_REFUSED set.
+INIT while RUNNING, or during INITIALIZING        Refused, CMD_REFUSED set. Register values of the
+                                                  write are still loaded.
 CLEAR together with a command                     Both act: CLEAR at the load, the command as above.
+                                                  A flag raised, a window discarded or a turnaround
+                                                  measured in the cycle of the load, CMD_REFUSED of
+                                                  a refused command included, is kept.
 A capture window and a publication                The window is discarded and WINDOW_DISCARDS counts.
+An apply that changes CHAIN or ALIGN_DELAY as a   The window takes the values in force in the cycle
+window opens                                      after its x(0), so it uses a load in the cycle of
+                                                  x(0) or the next and not a later one.
 INIT while a window is open or a bank is full     Both are discarded without counting; no window opens
                                                   before INIT's coef_last.
 A core reset during a publication                 coef_valid falls when the reset takes effect. The

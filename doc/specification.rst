@@ -312,7 +312,10 @@ starts are kept in status registers (interface document, section 3).
 The sequencer is in one of the states UNINIT, IDLE (initialized and stopped),
 RUNNING and INITIALIZING. Commands come from the CONTROL register
 (interface document, section 3). A command is pending from the load that
-brings it until it has acted.
+brings it until it has acted. INIT stays pending through the cycle of its
+coef_last. A STOP that ends a block with a publication, including one that
+arrives after the block's last update has ended, stays pending through the
+cycle after that block's coef_last, and the next full bank then waits for RUN.
 
 ===========  =====================================  ==========================================
 Command      Accepted when                          Action
@@ -332,7 +335,8 @@ STOP         RUNNING (IDLE or UNINIT: accepted,     Acts at the end of the curre
 
 INIT while RUNNING, RUN while UNINIT, a CONTROL value with more than one of
 INIT, RUN and STOP set, and any command that arrives while another is pending
-are refused: nothing changes and the sticky flag CMD_REFUSED is set. The
+are refused: the command has no effect and the sticky flag CMD_REFUSED is
+set. The write's register values are loaded as for any CONTROL write, and the
 pending command stays pending. CLEAR is not a command in this sense. It clears
 the sticky flags, WINDOW_DISCARDS and TURNAROUND_MAX in the cycle of the load,
 and may be combined with a command.
@@ -358,11 +362,16 @@ count taken at the start of that update.
 ---------------------------
 
 The capture unit fills the banks in turn, bank 0 first after a core reset or
-INIT, and the sequencer processes them in the same order. The capture unit
-arms a window on the next bank when that bank is free, the block is
-initialized (after INIT's coef_last) and no publication is in progress. It
-takes its working copy of CHAIN and ALIGN_DELAY in the cycle in which the
-window opens, so a value applied while the unit waits for ref_valid is used.
+INIT, and the sequencer processes them in the same order. Once RUNNING, the
+basis generator starts a block (basis_start) three cycles after the cycle of
+RUN's load, four cycles after the cycle of the y(255) that fills its bank, or
+four cycles after the previous block's coef_last, whichever is last.
+
+The capture unit arms a window on the next bank when that bank is free, the
+block is initialized (after INIT's coef_last) and no publication is in
+progress. It takes its working copy of CHAIN and ALIGN_DELAY from the values
+in force in the cycle after x(0), so a value applied while the unit waits for
+ref_valid is used.
 
 * The window opens in the first cycle in which ref_valid is high at the port
   while the unit is armed and coef_valid is low. That sample is x(0). x(1) to
@@ -376,7 +385,8 @@ window opens, so a value applied while the unit waits for ref_valid is used.
 * A window is open from t0 to the cycle of y(255), both included. A window
   that is open in any cycle of a publication (coef_valid high) is discarded.
 * A discarded window increments WINDOW_DISCARDS (saturating at 255), and the
-  capture unit rearms at once on the same bank.
+  capture unit rearms on the same bank. After a window completes or is
+  discarded, the next window can open in the next cycle.
 
 A capture bank word holds two samples: address a from 0 to 127 holds x(2a) in
 bits 31:0 and x(2a + 1) in bits 63:32, and address 128 + a holds y(2a) and
@@ -393,7 +403,9 @@ processed before a second publication, so the slot still holds the set under
 which the block was captured. INIT writes its set into both slots.
 
 A publication drives coef_valid high for 32 consecutive cycles, with
-coef_index 0 to 31 and coef_last high with index 31.
+coef_index 0 to 31 and coef_last high with index 31. coef_valid rises 14
+cycles after the last cycle of a block's last update, and 261 cycles after the
+cycle of INIT's load.
 
 2.8 Basis and matrix memory layout
 ----------------------------------
@@ -450,6 +462,11 @@ A core reset alone:
 * keeps the ring running, and after the reset requests a reload of the shadow
   registers, which carries no command (section 3.3).
 
+The command of a CONTROL write whose apply toggle comes in a core reset or
+before the core's first edge out of reset is lost, and CMD_REFUSED is not set.
+The write's register values arrive with the reload. Software therefore writes
+CONTROL only in frames that start after core_rst_n has risen.
+
 A ring reset alone:
 
 * returns every register to its default and the status snapshot to zero;
@@ -497,15 +514,17 @@ a request only while ring ready is high. When ring ready rises, the core
 abandons any outstanding request and sends a new one, so a ring reset in mid
 handshake does not stop status updates.
 
-After a core reset the core sets RELOAD in its status words. When the ring side
-copies a snapshot with RELOAD set, it clears the command field and then
-toggles apply at a frame boundary: ring_in_frame has been low for the four
-cycles up to the toggle. The ring side issues one reload for each core reset.
-Frames last three cycles, and the load is done within five core cycles of the
-toggle, so no load samples a register that a frame is writing. The core
+After a core reset the core sets RELOAD in its status words. When the ring
+side copies a snapshot with RELOAD set, it clears the command field in the
+cycle in which it toggles apply, at a frame boundary: ring_in_frame has been
+low for the four cycles up to the toggle. The ring side issues one reload for
+each core reset. Frames last three cycles, and the load is done within four
+core cycles of the toggle, so no load samples a register that a frame is
+writing. The cycle of the load is the first in which the shadow registers hold
+the new values, and the sequencer takes the command in that cycle. The core
 clears RELOAD after any load. A reload waits while frames follow each other
-with gaps shorter than four cycles, so software must leave such a gap after
-a core reset before it relies on the reloaded registers.
+with gaps shorter than four cycles, so software must leave such a gap after a
+core reset before it relies on the reloaded registers.
 
 A CONTROL write sets the ring-side command field from the written value and
 toggles apply in the cycle after the frame's last byte. Software must leave at
