@@ -36,8 +36,10 @@ regs.hex     Register writes before INIT, one per line, {address[7:0], data[7:0]
              ends at the first FFFF
 blocks.hex   One line per block, 40 bits: {send_after[7:0], align[15:0], count[7:0],
              flags[7:0]}. The bench sends block i once publication number send_after has
-             ended (publication 0 is INIT's). With flags bit 0 set it first writes
-             ALIGN_DELAY = align and UPDATE_COUNT = count and then CONTROL = 0 (apply).
+             ended (publication 0 is INIT's). With flags bit 1 set it first writes the
+             next register list of regs.hex and CONTROL = 0 (apply). With flags bit 0
+             set it then writes ALIGN_DELAY = align and UPDATE_COUNT = count and
+             CONTROL = 0.
 x.hex        256 lines per block, {Q[15:0], I[15:0]}, in block order
 y.hex        256 lines per block, the observation samples, same layout
 coef.hex     32 lines per publication, {coef_q[17:0], coef_i[17:0]} as 36 bits,
@@ -126,6 +128,11 @@ alpha_ovf      Phase 1: LAMBDA = -1.0 makes alpha negative, every update of bloc
                that alpha = t_24 + t_28, with t_28 60 units of 2^-30 below its
                rounding step. Phase 7: two updates, of which the second finds P's
                diagonal above P_LIMIT in lane 0 alone, and FLAGS must read P_LIMIT.
+               Phase 8: INIT writes P = -I, and DELTA_INV 4.0 is then written and
+               applied with no command. The first update of the next block is
+               skipped and restarts P from 4.0, the value taken at its start, so the
+               two updates after it run and move the words. A restart from INIT's
+               DELTA_INV would skip them too and publish INIT's set again.
 limits         Blocks 0 and 1 at ALIGN_DELAY 1023 and UPDATE_COUNT 1, block 2 at
                ALIGN_DELAY 0 and UPDATE_COUNT 255 (taken as 238), sent one at a time.
                LAMBDA is 2^-114, LAMBDA_INV 1.0, DELTA_INV 2^-110 and every tap

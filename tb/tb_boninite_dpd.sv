@@ -48,6 +48,7 @@ module tb_boninite_dpd;
   localparam int MAX_BLOCKS = 24;
   localparam int MAX_PUBS   = 40;
   localparam int MAX_REGS   = 512;
+  localparam int MAX_PHASES = 8;
 
   // Residual of the sustain run: conj(T), then per block the upper triangle
   // of U^H U over the block's updated samples, IEEE doubles. The bounds are
@@ -565,6 +566,7 @@ module tb_boninite_dpd;
 
   bit     ring_locked = 1'b0;
   int     init_count = 0;
+  int     list_entry = 0;
   int     pubs_before_core_reset = 0;
   bit     multi_update_block = 1'b0;
   bit     turnaround_measured = 1'b1;
@@ -643,6 +645,10 @@ module tb_boninite_dpd;
 
   function automatic bit block_configures(input int block);
     return blocks_memory[block][0];
+  endfunction
+
+  function automatic bit block_has_list(input int block);
+    return blocks_memory[block][1];
   endfunction
 
   function automatic int count_taken(input int value);
@@ -1038,9 +1044,15 @@ module tb_boninite_dpd;
       end
     endtask
 
-    // Configures a block when blocks.hex asks for it (ALIGN_DELAY,
-    // UPDATE_COUNT and an apply).
+    // Configures a block when blocks.hex asks for it: the next register
+    // list of regs.hex and an apply, then ALIGN_DELAY, UPDATE_COUNT and an
+    // apply.
     task automatic configure_block(input int block);
+      if (block_has_list(block)) begin
+        apply_register_list(list_entry, list_entry);
+        write_control(8'h00);
+        wait_apply();
+      end
       if (block_configures(block)) begin
         ring_write(4'd0, REG_ALIGN_LOW, 8'(block_align(block)));
         ring_write(4'd0, REG_ALIGN_HIGH, 8'(block_align(block) >> 8));
@@ -1098,6 +1110,7 @@ module tb_boninite_dpd;
       reset_both();
       check_register(REG_ID, 8'hD7, "ID");
       apply_register_list(0, next_entry);
+      list_entry = next_entry;
       initialize();
       run_command();
     endtask
@@ -1621,36 +1634,29 @@ module tb_boninite_dpd;
 
     // Phases of one case, each after CLEAR, STOP, its register list and
     // INIT: skipped updates, saturation, a rounding decided by a sticky bit,
-    // sums that carry past the largest finite value, an alpha one unit
-    // above a power of two, an alpha that rests on the rounding of t_28 and
-    // a diagonal above P_LIMIT in lane 0 alone.
+    // an alpha between LAMBDA and the limited lambda, an alpha one unit
+    // above a power of two, an alpha that rests on the rounding of t_28, a
+    // diagonal above P_LIMIT in lane 0 alone and a restart from a DELTA_INV
+    // applied after INIT.
     task automatic run_alpha_ovf();
-      int next_entry;
-      int after_list;
       int phases;
       int first_block;
       int last_block;
-      int phase_publication [1:8];
-      int phase_flags [1:7];
+      int phase_publication [1:MAX_PHASES+1];
+      int phase_flags [1:MAX_PHASES];
       phase_publication[2] = int'(meta_memory[5]);
-      phase_publication[3] = int'(meta_memory[8]);
-      phase_publication[4] = int'(meta_memory[10]);
-      phase_publication[5] = int'(meta_memory[12]);
-      phase_publication[6] = int'(meta_memory[14]);
-      phase_publication[7] = int'(meta_memory[16]);
       phase_flags[1] = int'(meta_memory[2]);
-      phase_flags[2] = int'(meta_memory[7]);
-      phase_flags[3] = int'(meta_memory[9]);
-      phase_flags[4] = int'(meta_memory[11]);
-      phase_flags[5] = int'(meta_memory[13]);
-      phase_flags[6] = int'(meta_memory[15]);
+      for (int phase = 3; phase <= MAX_PHASES; phase++) begin
+        phase_flags[phase - 1] = int'(meta_memory[2*phase + 1]);
+        phase_publication[phase] = int'(meta_memory[2*phase + 2]);
+      end
       phases = 1;
-      while (phases < 7 && phase_publication[phases + 1] != 0)
+      while (phases < MAX_PHASES && phase_publication[phases + 1] != 0)
         phases = phases + 1;
       phase_publication[phases + 1] = pub_total;
       phase_flags[phases] = int'(meta_memory[3]);
 
-      start_case(next_entry);
+      start_case(list_entry);
       first_block = 0;
       for (int phase = 1; phase <= phases; phase++) begin
         if (phase > 1) begin
@@ -1659,8 +1665,7 @@ module tb_boninite_dpd;
           settle();
           check_register(REG_FLAGS, 8'h00, $sformatf("FLAGS after CLEAR and STOP before phase %0d", phase));
           check_register(REG_STATUS, STATUS_INITIALIZED, $sformatf("STATUS after STOP before phase %0d", phase));
-          apply_register_list(next_entry, after_list);
-          next_entry = after_list;
+          apply_register_list(list_entry, list_entry);
           initialize();
           run_command();
         end

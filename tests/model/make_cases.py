@@ -22,6 +22,14 @@ TAPS_NARROW = pl.lowpass_taps(0.12)
 TAPS_BOOTH = (0x6666,) * 8
 END = 0xFFFF
 
+# blocks.hex flags: bit 0 writes ALIGN_DELAY and UPDATE_COUNT, bit 1 the
+# block's own register list, each followed by an apply
+FLAG_CONFIGURE = 0x1
+FLAG_LIST = 0x2
+
+# Phases that meta.hex has lines for
+PHASES = 8
+
 # Amplifier of the closed loop: gain with phase rotation, compression, AM/PM
 # and a short memory, seen through a receiver with about one LSB of noise.
 AMPLIFIER = pl.Plant(gain=0.92 * np.exp(0.35j), compression=0.10, am_pm=0.12,
@@ -80,6 +88,7 @@ class Case:
     regs: dm.Registers
     plant: pl.Plant = field(default_factory=lambda: AMPLIFIER)
     later_writes: list = field(default_factory=list)
+    lists: list = field(default_factory=list)
     blocks: list = field(default_factory=list)
     flags_phase1: int = None
     flags_end: int = None
@@ -98,27 +107,43 @@ class Case:
     def publications(self):
         return self.model.publications
 
+    def add_list(self, writes):
+        """A register list of regs.hex after the first, in the order that
+        the bench applies them."""
+        if self.later_writes or self.lists:
+            self.lists.append(writes)
+        else:
+            self.later_writes = writes
+
     def block(self, send_after, registers=None, taps=None, write=False, stop_after=None,
-              rms=0.22, peak=0.95, align=None, count=None):
-        """Observes a block under publication send_after and runs it."""
+              rms=0.22, peak=0.95, align=None, count=None, names=None):
+        """Observes a block under publication send_after and runs it. With
+        names, those registers are written and applied before the block."""
         registers = registers or self.regs
         first = registers(1) if callable(registers) else registers
         taps = first.taps if taps is None else taps
         x_i, x_q = pl.reference(self.rng, rms=rms, peak=peak)
         words = self.model.wcap_words(send_after)
         y_i, y_q = self.plant.respond(x_i, x_q, taps, words, self.rng)
+        if names:
+            self.add_list(register_writes(first, names))
         self.blocks.append(Block(send_after, first.align_delay if align is None else align,
-                                 first.update_count if count is None else count, int(write),
+                                 first.update_count if count is None else count,
+                                 (FLAG_CONFIGURE if write else 0) | (FLAG_LIST if names else 0),
                                  (x_i, x_q), (y_i, y_q)))
         start = len(self.model.records)
         self.model.run_block(x_i, x_q, y_i, y_q, words, taps, registers, stop_after)
         return self.model.records[start:]
 
-    def given_block(self, send_after, x, y, registers=None, write=False):
-        """Runs a block of given samples, observed under publication send_after."""
+    def given_block(self, send_after, x, y, registers=None, write=False, names=None):
+        """Runs a block of given samples, observed under publication
+        send_after, with the list of names first as in block."""
         registers = registers or self.regs
         words = self.model.wcap_words(send_after)
-        self.blocks.append(Block(send_after, registers.align_delay, registers.update_count, int(write), x, y))
+        if names:
+            self.add_list(register_writes(registers, names))
+        self.blocks.append(Block(send_after, registers.align_delay, registers.update_count,
+                                 (FLAG_CONFIGURE if write else 0) | (FLAG_LIST if names else 0), x, y))
         start = len(self.model.records)
         self.model.run_block(*x, *y, words, registers.taps, registers)
         return self.model.records[start:]
@@ -127,12 +152,11 @@ class Case:
         """CLEAR, STOP, the register list of names and INIT. The flags of
         the phase that ends are kept for meta.hex."""
         if self.phase2_publication:
-            self.phases.append(dict(flags=self.model.flags, writes=register_writes(registers, names),
-                                    publication=len(self.publications)))
+            self.phases.append(dict(flags=self.model.flags, publication=len(self.publications)))
         else:
             self.flags_phase1 = self.model.flags
-            self.later_writes = register_writes(registers, names)
             self.phase2_publication = len(self.publications)
+        self.add_list(register_writes(registers, names))
         self.model.flags = 0
         self.model.init(registers.delta_inv)
 
@@ -141,8 +165,8 @@ class Case:
         registers = registers or self.regs
         x_i, x_q = pl.reference(self.rng)
         y_i, y_q = self.plant.respond(x_i, x_q, registers.taps, self.model.wcap_words(send_after), self.rng)
-        self.blocks.append(Block(send_after, registers.align_delay, registers.update_count, int(write),
-                                 (x_i, x_q), (y_i, y_q)))
+        self.blocks.append(Block(send_after, registers.align_delay, registers.update_count,
+                                 FLAG_CONFIGURE if write else 0, (x_i, x_q), (y_i, y_q)))
 
 
 # ---------------------------------------------------------------------------
@@ -168,10 +192,8 @@ def render_case(case):
         files[name] = "\n".join([header(name, case)] + lines) + "\n"
 
     regs = [f"{a:02X}{d:02X}" for a, d in register_writes(case.regs)] + [f"{END:04X}"]
-    if case.later_writes:
-        regs += [f"{a:02X}{d:02X}" for a, d in case.later_writes] + [f"{END:04X}"]
-    for phase in case.phases:
-        regs += [f"{a:02X}{d:02X}" for a, d in phase["writes"]] + [f"{END:04X}"]
+    for writes in ([case.later_writes] if case.later_writes else []) + case.lists:
+        regs += [f"{a:02X}{d:02X}" for a, d in writes] + [f"{END:04X}"]
     put("regs.hex", regs)
 
     put("blocks.hex", [f"{b.send_after:02X}{b.align:04X}{b.count:02X}{b.flags:02X}" for b in case.blocks])
@@ -188,8 +210,8 @@ def render_case(case):
     values = [len(case.blocks), len(case.publications), case.flags_phase1, case.flags_end, case.discards,
               case.phase2_publication, case.event_block]
     if case.phases:
-        lines += ", then for phases 3 to 7: FLAGS at the end of the phase before, first publication (0: none)"
-        for phase in case.phases + [dict(flags=0, publication=0)] * (5 - len(case.phases)):
+        lines += f", then for phases 3 to {PHASES}: FLAGS at the end of the phase before, first publication (0: none)"
+        for phase in case.phases + [dict(flags=0, publication=0)] * (PHASES - 2 - len(case.phases)):
             values += [phase["flags"], phase["publication"]]
     put("meta.hex", [f"// sequence: {case.sequence}", lines] + [f"{value:02X}" for value in values])
     for name, extra in case.extra_files.items():
@@ -325,7 +347,9 @@ def alpha_ovf():
                 "whose alpha is 2^-63 (1 + 2^-15); phase 6: the same with the sixth list, block 7 of one "
                 "update whose alpha is t_24 + t_28, with t_28 60 units of 2^-30 below a rounding step; "
                 "phase 7: the same with the seventh list, block 8, the samples of block 5 with two updates, "
-                "whose second update finds P's diagonal above P_LIMIT in lane 0 only",
+                "whose second update finds P's diagonal above P_LIMIT in lane 0 only; phase 8: the same with "
+                "the eighth list (DELTA_INV -1.0), then DELTA_INV 4.0 written and applied before block 9 of "
+                "three updates, whose update 1 is skipped and restarts P from 4.0",
                 seed=108, regs=regs)
     records = case.block(0, rms=0.1, peak=0.3)
     assert all(record.skipped for record in records)
@@ -372,8 +396,16 @@ def alpha_ovf():
     case.next_phase(lane, ["update_count", "lambda_", "lambda_inv", "delta_inv", "p_limit", "taps"])
     records = case.given_block(len(case.publications) - 1, *carry_block(), registers=lane)
     assert [record.limited for record in records] == [False, True]
+    assert case.model.flags == dm.FLAG_P_LIMIT
+
+    negative = lane.with_values(**NEGATIVE_INIT_REGISTERS)
+    case.next_phase(negative, ["update_count", "lambda_", "lambda_inv", "delta_inv", "p_limit", "taps"])
+    records = case.block(len(case.publications) - 1, registers=negative.with_values(delta_inv=RESTART_DELTA_INV),
+                         names=["delta_inv"])
+    assert [record.skipped for record in records] == [True, False, False]
+    assert case.model.flags == dm.FLAG_ALPHA_SKIP
+
     case.flags_end = case.model.flags
-    assert case.flags_end == dm.FLAG_P_LIMIT
     return case
 
 
@@ -509,6 +541,16 @@ def cancel_block():
 # rows 0 to 7 of lane 0 and in no row of lane 1, and sets the P_LIMIT flag.
 LANE_LIMIT_REGISTERS = dict(update_count=2, lambda_=f24.encode(2.0 ** -40)[0], lambda_inv=0x3F8001,
                             delta_inv=f24.ONE, p_limit=f24.ONE, taps=(0x7FFF,) * 8)
+
+
+# Phase 8: INIT with DELTA_INV -1.0, then DELTA_INV 4.0 written and applied
+# with no command before the block. Update 1 finds alpha = 0.99 - |u|^2,
+# below lambda, and restarts P from the new value, so update 2 runs on 4 I.
+# A restart from INIT's value would skip update 2 as well and publish INIT's
+# set again.
+NEGATIVE_INIT_REGISTERS = dict(update_count=3, lambda_=lam_bits(0.99)[0], lambda_inv=lam_bits(0.99)[1],
+                               delta_inv=f24.encode(-1.0)[0], p_limit=f24.MAX_FINITE, taps=TAPS)
+RESTART_DELTA_INV = f24.encode(4.0)[0]
 
 
 def limits():

@@ -976,3 +976,43 @@ def test_alpha_ovf_lane_limit_block():
     assert [i for i in range(dm.SIZE) if diagonal[i] > limit] == list(range(8))
     assert set(range(8)) <= set(lane0)
     assert not model.records[0].limited
+
+
+def test_alpha_ovf_new_delta_restart_block():
+    """Phase 8 of alpha_ovf: INIT writes P = -I, and DELTA_INV 4.0 is
+    applied before the block. Update 1 is skipped and restarts P from 4.0,
+    so updates 2 and 3 run. A restart from INIT's value would skip them too
+    and publish INIT's set again."""
+    import make_cases as mc
+
+    class InitDelta(dm.Dpd):
+        def init(self, delta_inv):
+            self.init_delta = delta_inv
+            return super().init(delta_inv)
+
+        def restart(self, delta_inv):
+            super().restart(getattr(self, "init_delta", delta_inv))
+
+    case = mc.build(mc.alpha_ovf)
+    meta = read_hex("alpha_ovf", "meta.hex")
+    first = meta[18]
+    block = next(block for block in case.blocks if block.send_after == first)
+    regs = mc.base_registers(**mc.NEGATIVE_INIT_REGISTERS)
+    block_regs = regs.with_values(delta_inv=mc.RESTART_DELTA_INV)
+    assert block.flags == mc.FLAG_LIST and f24.decode(regs.delta_inv) == -1.0
+
+    published = {}
+    for model in (dm.Dpd(trace=True), InitDelta(trace=True)):
+        model.init(regs.delta_inv)
+        model.run_block(*block.x, *block.y, model.wcap_words(0), regs.taps, block_regs)
+        published[type(model)] = (model.publications[-1], [record.skipped for record in model.records])
+    words, skipped = published[dm.Dpd]
+    init_words, init_skipped = published[InitDelta]
+    assert skipped == [True, False, False] and init_skipped == [True, True, True]
+    assert (init_words == case.publications[first]).all()
+    assert np.abs(words - init_words).max() > 1000
+
+    coef = np.array(read_hex("alpha_ovf", "coef.hex")).reshape(-1, 32)
+    assert [int(word) for word in coef[first + 1]] == [(int(q) & 0x3FFFF) << 18 | (int(i) & 0x3FFFF)
+                                                       for i, q in words]
+
