@@ -132,7 +132,16 @@ alpha_ovf      Phase 1: LAMBDA = -1.0 makes alpha negative, every update of bloc
                applied with no command. The first update of the next block is
                skipped and restarts P from 4.0, the value taken at its start, so the
                two updates after it run and move the words. A restart from INIT's
-               DELTA_INV would skip them too and publish INIT's set again.
+               DELTA_INV would skip them too and publish INIT's set again. Phase 9:
+               LAMBDA -1 lets a first block leave P indefinite with alpha above
+               LAMBDA, and LAMBDA_INV 2^119 is applied before a second block, in
+               which the pass-2 sum of row 28 (lane 1) carries out of the adder's
+               significand past 2^128 with nothing else out of range. FLAGS must read
+               OVERFLOW. Phase 10: one update from INIT with P = -(2 - 2^-15) I and
+               lambda_inv P_ii the negative largest value, whose negative alpha
+               contribution is lost in rounding, so alpha equals LAMBDA. The pass-2
+               sum of row 28 (lane 1) lies 0.54 units in the last place beyond the
+               largest value and rounds up past it. FLAGS must read OVERFLOW.
 limits         Blocks 0 and 1 at ALIGN_DELAY 1023 and UPDATE_COUNT 1, block 2 at
                ALIGN_DELAY 0 and UPDATE_COUNT 255 (taken as 238), sent one at a time.
                LAMBDA is 2^-114, LAMBDA_INV 1.0, DELTA_INV 2^-110 and every tap

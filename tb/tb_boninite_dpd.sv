@@ -48,7 +48,7 @@ module tb_boninite_dpd;
   localparam int MAX_BLOCKS = 24;
   localparam int MAX_PUBS   = 40;
   localparam int MAX_REGS   = 512;
-  localparam int MAX_PHASES = 8;
+  localparam int MAX_PHASES = 10;
 
   // Residual of the sustain run: conj(T), then per block the upper triangle
   // of U^H U over the block's updated samples, IEEE doubles. The bounds are
@@ -1636,8 +1636,9 @@ module tb_boninite_dpd;
     // INIT: skipped updates, saturation, a rounding decided by a sticky bit,
     // an alpha between LAMBDA and the limited lambda, an alpha one unit
     // above a power of two, an alpha that rests on the rounding of t_28, a
-    // diagonal above P_LIMIT in lane 0 alone and a restart from a DELTA_INV
-    // applied after INIT.
+    // diagonal above P_LIMIT in lane 0 alone, a restart from a DELTA_INV
+    // applied after INIT and a diagonal sum that carries past the largest
+    // finite value.
     task automatic run_alpha_ovf();
       int phases;
       int first_block;

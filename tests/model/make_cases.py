@@ -28,7 +28,7 @@ FLAG_CONFIGURE = 0x1
 FLAG_LIST = 0x2
 
 # Phases that meta.hex has lines for
-PHASES = 8
+PHASES = 10
 
 # Amplifier of the closed loop: gain with phase rotation, compression, AM/PM
 # and a short memory, seen through a receiver with about one LSB of noise.
@@ -349,7 +349,11 @@ def alpha_ovf():
                 "phase 7: the same with the seventh list, block 8, the samples of block 5 with two updates, "
                 "whose second update finds P's diagonal above P_LIMIT in lane 0 only; phase 8: the same with "
                 "the eighth list (DELTA_INV -1.0), then DELTA_INV 4.0 written and applied before block 9 of "
-                "three updates, whose update 1 is skipped and restarts P from 4.0",
+                "three updates, whose update 1 is skipped and restarts P from 4.0; phase 9: the same with the "
+                "tenth list, block 10 of one update leaving P indefinite, LAMBDA_INV 2^119 written and applied "
+                "before block 11 of one update, whose pass-2 sum in row 28 carries past the largest finite "
+                "value; phase 10: the same with the twelfth list, block 12 of one update whose pass-2 sum in "
+                "row 28 rounds up past the largest finite value",
                 seed=108, regs=regs)
     records = case.block(0, rms=0.1, peak=0.3)
     assert all(record.skipped for record in records)
@@ -405,7 +409,22 @@ def alpha_ovf():
     assert [record.skipped for record in records] == [True, False, False]
     assert case.model.flags == dm.FLAG_ALPHA_SKIP
 
+    indefinite = negative.with_values(**INDEFINITE_REGISTERS)
+    case.next_phase(indefinite, ["update_count", "lambda_", "lambda_inv", "delta_inv", "taps"])
+    first, second = sum_carry_blocks()
+    records = case.given_block(len(case.publications) - 1, *first, registers=indefinite)
+    assert case.model.flags == 0
+    scaled = indefinite.with_values(lambda_inv=SUM_CARRY_LAMBDA_INV)
+    records += case.given_block(len(case.publications) - 1, *second, registers=scaled, names=["lambda_inv"])
+    assert not any(record.skipped for record in records)
+    assert case.model.flags == dm.FLAG_OVERFLOW
+
+    rounding = scaled.with_values(**FAR_CARRY_REGISTERS)
+    case.next_phase(rounding, ["update_count", "lambda_", "lambda_inv", "delta_inv", "taps"])
+    records = case.given_block(len(case.publications) - 1, *far_carry_block(), registers=rounding)
+    assert records[0].alpha == f24.decode(rounding.lambda_) and not records[0].skipped
     case.flags_end = case.model.flags
+    assert case.flags_end == dm.FLAG_OVERFLOW
     return case
 
 
@@ -551,6 +570,50 @@ LANE_LIMIT_REGISTERS = dict(update_count=2, lambda_=f24.encode(2.0 ** -40)[0], l
 NEGATIVE_INIT_REGISTERS = dict(update_count=3, lambda_=lam_bits(0.99)[0], lambda_inv=lam_bits(0.99)[1],
                                delta_inv=f24.encode(-1.0)[0], p_limit=f24.MAX_FINITE, taps=TAPS)
 RESTART_DELTA_INV = f24.encode(4.0)[0]
+
+
+# Phase 9: two blocks of one update, TAP0 = 0x7FFF, LAMBDA -1 and DELTA_INV
+# 10.5. The first block, x(18) = 32767 and x(3) = -32000, puts u1 in tap 0 of
+# every order, 767 units in order 1 up to 5655 in order 8, and alpha = 0.036
+# with LAMBDA_INV 1.0. P then has the eigenvalue -10.5 / 0.036 along u1 and
+# 10.5 elsewhere. Its diagonal entry in row 28 (order 8, lane 1) is the most
+# negative. LAMBDA_INV 2^119 is written and applied before the second block,
+# x(18) = 11000 and x(3) = 10000, whose alpha is positive. There
+# lambda_inv P_28,28 and -h pi_28^2 are both negative, each below the
+# largest finite value in magnitude, and their sum is 1.03 times 2^128, so
+# the significand sum carries out of the adder before any rounding. Every
+# other sum of pass 2 stays below 0.94 times 2^128.
+INDEFINITE_REGISTERS = dict(update_count=1, lambda_=f24.encode(-1.0)[0], lambda_inv=f24.ONE,
+                            delta_inv=f24.encode(10.5)[0], taps=(0x7FFF, 0, 0, 0, 0, 0, 0, 0))
+SUM_CARRY_LAMBDA_INV = f24.encode(2.0 ** 119)[0]
+
+
+def sum_carry_blocks():
+    first = single_sample(18, (32767, 0), (0, 0))
+    first[0][0][3] = -32000
+    second = single_sample(18, (11000, 0), (0, 0))
+    second[0][0][3] = 10000
+    return first, second
+
+
+# Phase 10: one update from INIT with P = -(2 - 2^-15) I and LAMBDA_INV 2^127,
+# so lambda_inv P_ii is the negative largest finite value M. TAP0 = 0x7FFF,
+# x(18) = 32767 and x(3) = -32700 make u real and nonzero in tap 0 of every
+# order, 67 k units in order k up to order 7 and 532 in order 8 (row 28, lane
+# 1). t_i = P_ii u_i^2 is negative, but r and s each lie within half a unit in
+# the last place of LAMBDA = 64 (1 + 2^-14), so alpha rounds to LAMBDA and the
+# update runs. P'_ii adds -h pi_i^2 to -M, which is 0.54 units in the last
+# place of M in row 28, so that sum rounds up past the largest finite value
+# through the rounding carry, and below 0.43 units in every other row.
+FAR_CARRY_REGISTERS = dict(update_count=1, lambda_=f24.encode(64.0 * (1 + 2.0 ** -14))[0],
+                           lambda_inv=f24.encode(2.0 ** 127)[0], delta_inv=f24.neg(f24.encode(2.0 - 2.0 ** -15)[0]),
+                           taps=(0x7FFF, 0, 0, 0, 0, 0, 0, 0))
+
+
+def far_carry_block():
+    (x_i, x_q), (y_i, y_q) = single_sample(18, (32767, 0), (-32768, 32767))
+    x_i[3] = -32700
+    return (x_i, x_q), (y_i, y_q)
 
 
 def limits():

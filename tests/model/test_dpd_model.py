@@ -1016,3 +1016,84 @@ def test_alpha_ovf_new_delta_restart_block():
     assert [int(word) for word in coef[first + 1]] == [(int(q) & 0x3FFFF) << 18 | (int(i) & 0x3FFFF)
                                                        for i, q in words]
 
+
+def lane_of_row(i):
+    return ((i >> 3) if i < 16 else (i >> 2)) & 1
+
+
+def pass2_operands(p_re, u_re, regs):
+    """lambda_inv P and h q of pass 2 for a real P and a real regressor, in
+    the model's order of rounding, with no operand past the largest value."""
+    def rnd(values):
+        rounded, overflow = f24.round_values(values)
+        assert not overflow.any()
+        return rounded
+
+    acc = np.zeros(dm.SIZE)
+    product = rnd(p_re * u_re)
+    for j in range(dm.SIZE):
+        acc = rnd(acc + product[:, j])
+    t = rnd(u_re * acc)
+    r = 0.0
+    for i in range(24):
+        r = rnd(r + t[i])
+    s = rnd(rnd(rnd(t[24] + t[25]) + rnd(t[26] + t[27])) + rnd(rnd(t[28] + t[29]) + rnd(t[30] + t[31])))
+    alpha = rnd(rnd(r + f24.decode(regs.lambda_)) + s)
+    lam_inv = f24.decode(regs.lambda_inv)
+    h = rnd(rnd(1.0 / alpha) * lam_inv)
+    q = rnd(np.outer(acc, acc))
+    return float(alpha), rnd(lam_inv * p_re), rnd(h * q)
+
+
+def test_alpha_ovf_sum_carry_blocks():
+    """Phase 9 of alpha_ovf: the first block leaves P indefinite, and in the
+    second the pass-2 sum of row 28 (lane 1) carries past 2^128 before any
+    rounding, from two operands below the largest value. No other sum
+    reaches it."""
+    import make_cases as mc
+    regs = mc.base_registers(p_limit=f24.MAX_FINITE, **mc.INDEFINITE_REGISTERS)
+    scaled_regs = regs.with_values(lambda_inv=mc.SUM_CARRY_LAMBDA_INV)
+    (first_x, first_y), (second_x, second_y) = mc.sum_carry_blocks()
+    model = dm.Dpd(trace=True)
+    model.init(regs.delta_inv)
+    model.run_block(*first_x, *first_y, model.wcap_words(0), regs.taps, regs)
+    assert model.flags == 0 and not model.p_im.any()
+    assert np.linalg.eigvalsh(model.p_re).min() < 0
+    assert np.argmin(np.diag(model.p_re)) == 28 and lane_of_row(28) == 1
+
+    phi_i, phi_q = dm.basis(*second_x, regs.taps)
+    u_re, u_im = dm.regressor(phi_i, phi_q, dm.FIRST_SAMPLE)
+    assert not u_im.any()
+    alpha, scaled, hq = pass2_operands(model.p_re, u_re, scaled_regs)
+    assert alpha >= f24.decode(regs.lambda_) and alpha > 0
+    assert scaled[28, 28] < 0 < hq[28, 28]
+    total = np.abs(scaled - hq)
+    assert total[28, 28] >= 2.0 ** 128
+    total[28, 28] = 0
+    assert total.max() < 0.95 * 2.0 ** 128
+
+    model.run_block(*second_x, *second_y, model.wcap_words(1), regs.taps, scaled_regs)
+    assert model.flags == dm.FLAG_OVERFLOW
+    meta = read_hex("alpha_ovf", "meta.hex")
+    assert meta[21] == dm.FLAG_OVERFLOW
+
+
+def test_alpha_ovf_rounding_carry_block():
+    """Phase 10 of alpha_ovf: alpha rounds to LAMBDA, and the pass-2 sum of
+    row 28 (lane 1) lies above the midpoint between the largest value and
+    2^128 but below 2^128, so only its rounding carries past the range."""
+    import make_cases as mc
+    regs = mc.base_registers(p_limit=f24.MAX_FINITE, **mc.FAR_CARRY_REGISTERS)
+    (x_i, x_q), _ = mc.far_carry_block()
+    phi_i, phi_q = dm.basis(x_i, x_q, regs.taps)
+    u_re, u_im = dm.regressor(phi_i, phi_q, dm.FIRST_SAMPLE)
+    assert list(np.nonzero(u_re)[0]) == list(range(0, dm.SIZE, dm.TAPS)) and not u_im.any()
+    p_re = np.diag(np.full(dm.SIZE, f24.decode(regs.delta_inv)))
+    alpha, scaled, hq = pass2_operands(p_re, u_re, regs)
+    assert alpha == f24.decode(regs.lambda_)
+    assert scaled[0, 0] == -f24.MAX_VALUE
+    total = np.abs(scaled - hq)
+    midpoint = 2.0 ** 128 - 2.0 ** 111
+    assert midpoint <= total[28, 28] < 2.0 ** 128
+    total[28, 28] = 0
+    assert total.max() < midpoint
