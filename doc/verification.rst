@@ -611,11 +611,12 @@ Number  Mutant                                 Caught by
         clock                                  14, so it takes the same value half a cycle early. The
                                                slots are read only as w_cap by the a priori error in pass
                                                2, and no update runs during a publication.
-27      dpd_fadd line 157: far-path overflow   None. A pass-2 sum on the diagonal grows past lambda_inv P_ii
-        test stuck at 0 (u_lane1.u_add_re)     only where P_ii is negative, and an update from INIT or from
-                                               a restart, whose P is DELTA_INV I, then has alpha below
-                                               lambda and is skipped. No run now carries a sum of this adder
-                                               past the largest finite value.
+27      dpd_fadd line 157: far-path overflow   alpha_ovf, phase 9. The pass-2 sum of row 28 carries out of
+        test stuck at 0 (u_lane1.u_add_re)     the significand past 2^128 with no rounding carry, and no
+                                               other operation overflows, so FLAGS reads 0 instead of
+                                               OVERFLOW at the end of the phase. A sum that passes the
+                                               largest value only through its rounding carry, as in phase
+                                               10, does not reach this test.
 29      dpd_fmul line 144: bit 1 of step       None, and the mutant is equivalent. step is 2 only when a
         stuck at 0 (u_lane1.u_mul_l_im)        significand product of at least 2 rounds up to 4, which
                                                needs at least 4 - 2^-15. The largest product,
@@ -746,7 +747,20 @@ in the bench check of a lock, design, bench and coverage run, in which the
 workload run alone took 20.4 s instead of 14.1 s.
 
 The figures above were taken before the skip test of the specification,
-section 2.4, compared alpha with lambda and restarted P. Phase 4 of alpha_ovf
-now covers that test, and no run catches survivor 27 of the second draw any
-more (second table), so that draw would catch at most 25 of 30 over all
-modules, under the bar. The draws have not been run again since.
+section 2.4, compared alpha with lambda and restarted P. On the RTL with
+that test, phase 4 of alpha_ovf no longer carries a sum past the largest
+finite value, and the second draw caught 25 of 30 over all modules (23 by a
+failing run, 2 by a run that hung), under the bar, with 3 proved equivalent
+and 1 set aside, and 19 of 20 in control logic. Its survivors were 0, 14,
+21, 27 and 29 over all modules and 102 in control logic. Phases 8 to 10 of
+alpha_ovf were then added, and the draws were run again. The second draw
+caught 26 of 30 over all modules (25 by a failing run, 1 by a run that
+hung), with 3 proved equivalent and 1 set aside, and 19 of 20 in control
+logic, which meets both bars. Its survivors are those of the second table
+without a run. The default draw still caught 29 of 30 over all modules (27
+by a failing run, 2 by a run that hung), with 1 proved equivalent, and 19 of
+20 in control logic, with the same two survivors as before. With four
+parallel jobs on a shared machine, the mutant check took 1,043 s for the
+second draw and 732 s for the default draw. In the bench check of a
+design, bench and coverage run with phases 8 to 10, the twelve runs took
+29.6 s together, 2.3 s of it in alpha_ovf.
