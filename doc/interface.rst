@@ -145,14 +145,18 @@ instances' clock pins. Flat timing of the row sees the registers and counts
 from their mean arrival directly.
 
 core_rst_n and ring_rst_n have the edge budget of 35% in every mode. In func
-mode they reach only the first stage of their synchronizer. In capture mode
-test_mode bypasses the synchronizers, and core_rst_n reaches every core
-register's reset and the clock gates' enables within the cycle. In the row the
-pin passes the row's root and branch buffers first and arrives with a slower
-edge: the flat timing of run 13's row read 152 ps more on that path than the
-macro alone. The macro's implementation flow therefore times core_rst_n
-against 35% of the period plus 170 ps, and leaves that share to the level
-above; sign-off times the macro against the 35%.
+mode they reach only the first stage of their synchronizer. The wiring from
+the pin to that stage is bounded by one period of the pin's clock, counted
+from the end of the input delay, so neither the budget nor the register
+arrival that it counts from is taken from that period. Its hold check keeps
+the budget's minimum of 0. In capture mode test_mode bypasses the
+synchronizers, and core_rst_n reaches every core register's reset and the
+clock gates' enables within the cycle. In the row the pin passes the row's
+root and branch buffers first and arrives with a slower edge: the flat timing
+of run 13's row read 152 ps more on that path than the macro alone. The
+macro's implementation flow therefore times core_rst_n against 35% of the
+period plus 170 ps, and leaves that share to the level above; sign-off times
+the macro against the 35%.
 
 scan_out carries chain data in shift mode only. In func and capture mode
 scan_en is 0, so a neighbour's scan_in reaches only deselected scan inputs,

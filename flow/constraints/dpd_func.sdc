@@ -94,7 +94,7 @@ if {![info exists ::dpd_views]} {
   set_false_path -setup -to $core_scan_out
 }
 
-# Reset pins, north edge: the edge budget, overridden below by their bound
+# Reset pins, north edge: the edge budget, set aside below by their bound
 set_input_delay  {*}$core_at -max [expr {0.35 * $core_period}] [get_ports core_rst_n]
 set_input_delay  {*}$core_at -min 0 [get_ports core_rst_n]
 set_input_delay  {*}$ring_at -max [expr {0.35 * $ring_period}] [get_ports ring_rst_n]
@@ -125,16 +125,47 @@ if {[info exists ::dpd_flow]} {
 # ---------------------------------------------------------------------------
 # Asynchronous inputs and clock-domain crossings
 # ---------------------------------------------------------------------------
+# Latest arrival at an input pin after its clock's edge, the input delay on
+# top of the clock arrival that it counts from
+proc pin_arrival {port} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::get_port_pin [get_ports $port]] vertices] 0]
+  set latest ""
+  foreach transition {rise fall} {
+    set paths [$vertex path_iterator $transition max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ \S+ [v^]max (\S+) ([v^]) } [$path tag] -> clock mark]} {
+        set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+        set arrival [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]
+        if {$latest eq "" || $arrival > $latest} {
+          set latest $arrival
+        }
+      }
+    }
+    $paths finish
+  }
+  if {$latest eq ""} {
+    error "pin_arrival: no clocked arrival at $port"
+  }
+  return [sta::time_sta_ui $latest]
+}
+
 # The reset pins are asynchronous and in this mode reach only the first
 # stages of the reset synchronizers. The bound, one period of the pin's own
-# clock, keeps that wiring short. Hold stays checked against the minimum
+# clock after its input delay, keeps that wiring short. A path under the
+# bound starts at the input delay on top of the register clock arrival that
+# it counts from, and -ignore_clock_latency takes neither off, so the bound
+# is the period plus that arrival. Hold stays checked against the minimum
 # input delay above: in the shift and capture modes the same wire is a
 # tester-driven input timed against the clock, and run 12 missed hold there
 # by up to 76.4 ps, so the flow pads it here, where it repairs.
 set core_reset_sync [get_pins {u_core_rst.u_sync.meta_reg/D}]
 set ring_reset_sync [get_pins {u_ring_rst.u_sync.meta_reg/D}]
-set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_sync
-set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_sync
+set_max_delay [expr {$core_period + [pin_arrival core_rst_n]}] -ignore_clock_latency \
+  -from [get_ports core_rst_n] -to $core_reset_sync
+set_max_delay [expr {$ring_period + [pin_arrival ring_rst_n]}] -ignore_clock_latency \
+  -from [get_ports ring_rst_n] -to $ring_reset_sync
 
 # Every ring-to-core path ends on a two-flop synchronizer or on a register
 # that such a synchronizer qualifies (shadow registers, acknowledge). The bound
