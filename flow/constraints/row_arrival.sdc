@@ -63,5 +63,37 @@ proc at_register_arrival {clock hold setup} {
   set_clock_uncertainty -setup $setup [get_clocks $name]
   set_clock_latency -min [expr {$at_pins + [tcl::mathfunc::min {*}$behind]}] [get_clocks $name]
   set_clock_latency -max [expr {$at_pins + [tcl::mathfunc::max {*}$behind]}] [get_clocks $name]
+  set ::register_latency($name) [expr {$at_pins + [tcl::mathfunc::max {*}$behind]}]
   return [list -clock $name]
+}
+
+# Latest arrival at an input pin after its clock's edge, as a bound with
+# -ignore_clock_latency starts it: the input delay on top of the arrival at
+# a reference pin, but without the latency of a virtual clock above, which
+# such a bound takes off again
+proc pin_arrival {port} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::get_port_pin [get_ports $port]] vertices] 0]
+  set latest ""
+  foreach transition {rise fall} {
+    set paths [$vertex path_iterator $transition max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ \S+ [v^]max (\S+) ([v^]) } [$path tag] -> clock mark]} {
+        set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+        set arrival [expr {[sta::time_sta_ui [$path arrival]] - [sta::time_sta_ui [[sta::find_clock $clock] time $edge]]}]
+        if {[info exists ::register_latency($clock)]} {
+          set arrival [expr {$arrival - $::register_latency($clock)}]
+        }
+        if {$latest eq "" || $arrival > $latest} {
+          set latest $arrival
+        }
+      }
+    }
+    $paths finish
+  }
+  if {$latest eq ""} {
+    error "pin_arrival: no clocked arrival at $port"
+  }
+  return $latest
 }

@@ -83,7 +83,7 @@ set_output_delay {*}$ring_at -min -30 [get_ports {scan_out[7]}]
 # pins and nothing samples scan_out: its setup is not checked. Hold stays.
 set_false_path -setup -to $core_scan_out
 
-# Reset pins, north edge: the edge budget, overridden below by their bound
+# Reset pins, north edge: the edge budget, set aside below by their bound
 set_input_delay  {*}$core_at -max [expr {0.35 * $core_period}] [get_ports core_rst_n]
 set_input_delay  {*}$core_at -min 0 [get_ports core_rst_n]
 set_input_delay  {*}$ring_at -max [expr {0.35 * $ring_period}] [get_ports ring_rst_n]
@@ -93,10 +93,12 @@ set_input_delay  {*}$ring_at -min 0 [get_ports ring_rst_n]
 # Asynchronous inputs
 # ---------------------------------------------------------------------------
 # The reset pins are asynchronous and in this mode reach only the first
-# stages of each instance's reset synchronizers. The bound, one period of the
-# pin's own clock, keeps the row's wiring and the instance's short, and hold
-# means nothing against a clock that the pin does not follow.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+# stages of each instance's reset synchronizers. The bound, one period of
+# the pin's own clock after its input delay, keeps the row's wiring and the
+# instance's short, and hold means nothing against a clock that the pin does
+# not follow. The bound adds the pin's arrival (pin_arrival) to the period,
+# because a path under it starts at that arrival.
+set_max_delay [expr {$core_period + [pin_arrival core_rst_n]}] -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay [expr {$ring_period + [pin_arrival ring_rst_n]}] -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
