@@ -135,10 +135,19 @@ scan_in, scan_out            shift clock   35% of 10 ns    0
 The -30 ps minimum output delay on the east ports leaves 30 ps of the
 abutted hold margin for the skew between two instances' trees.
 
+Each mode has its own timing views, written from that mode's constraints at
+SS, TT and FF. The func views hold scan_en and test_mode at 0. The capture
+views hold scan_en at 0 and test_mode at 1, so they carry the arcs from
+core_rst_n and ring_rst_n straight to every register and to the clock gates'
+enables. The shift views time scan_en as an input of both clocks, so they
+carry its arcs to the scan flops and the clock gates. Each view's port timing
+is checked against the block's own in its mode (``make check-views``).
+
 A level that reads the macro through its timing views sees none of its
 registers. Beside each view, the view flow writes the early and late clock
-arrival at the register nearest the mean (``boninite_dpd_CORNER.arrival``).
-The two-instance row counts its port budgets from virtual clocks
+arrival at the register nearest the mean (``boninite_dpd_CORNER.arrival``,
+``boninite_dpd_MODE_CORNER.arrival`` for shift and capture). The
+two-instance row counts its port budgets from virtual clocks
 (core_clk_at_registers, ring_clk_at_registers) whose latency is that
 arrival, midway between early and late, plus the row's own arrival at the
 instances' clock pins. Flat timing of the row sees the registers and counts

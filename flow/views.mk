@@ -6,10 +6,13 @@ VIEW_DIR     ?= $(BUILD_DIR)/views
 VIEW_ODB     ?= $(BUILD_DIR)/final/$(DESIGN_NAME)_final.odb
 VIEW_SPEF    ?=
 VIEW_CORNERS  = ss tt ff
+VIEW_MODES    = func shift capture
 VIEW_THREADS  = 2
-VIEW_LIBS     = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib)
+VIEW_LIBS     = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib \
+                  $(VIEW_DIR)/$(DESIGN_TOP)_shift_$(corner).lib $(VIEW_DIR)/$(DESIGN_TOP)_capture_$(corner).lib)
 VIEW_SCRIPTS  = flow/config.mk flow/views.mk flow/scripts/views.tcl flow/scripts/via_resistance.tcl \
-                flow/constraints/dpd_views.sdc flow/constraints/dpd_func.sdc
+                flow/constraints/dpd_views.sdc flow/constraints/dpd_func.sdc \
+                flow/constraints/dpd_shift.sdc flow/constraints/dpd_capture.sdc
 
 # The kit's typical files carry the same dates as the slow ones
 export TT_LIB            = $(subst _SS_,_TT_,$(SS_LIB))
@@ -22,30 +25,44 @@ export VIEW_DIR VIEW_ODB VIEW_SPEF
 .PRECIOUS: $(STAMPS)/views_%.sha
 
 # ---------------------------------------------------------------------------
-# Views, one openroad session for each corner
+# Views, one openroad session for each mode and corner
 # ---------------------------------------------------------------------------
-# The SS session also writes the abstract
+# The func session of a corner extracts its SPEF, which the test modes read,
+# and the SS one also writes the abstract
 $(STAMPS)/views_%.sha: $(VIEW_ODB) FORCE
 	$(call stamp,$(VIEW_ODB) $(VIEW_SPEF) $(VIEW_SCRIPTS))
 
 $(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(STAMPS)/views_%.sha
 	@mkdir -p $(VIEW_DIR)
-	VIEW_CORNER=$* openroad -threads $(VIEW_THREADS) -no_init -exit -log $(VIEW_DIR)/views_$*.log flow/scripts/views.tcl > $(VIEW_DIR)/views_$*.out
+	VIEW_MODE=func VIEW_CORNER=$* openroad -threads $(VIEW_THREADS) -no_init -exit \
+	  -log $(VIEW_DIR)/views_$*.log flow/scripts/views.tcl > $(VIEW_DIR)/views_$*.out
+
+$(VIEW_DIR)/$(DESIGN_TOP)_shift_%.lib: $(STAMPS)/views_%.sha $(VIEW_DIR)/$(DESIGN_TOP)_%.lib
+	VIEW_MODE=shift VIEW_CORNER=$* openroad -threads $(VIEW_THREADS) -no_init -exit \
+	  -log $(VIEW_DIR)/views_shift_$*.log flow/scripts/views.tcl > $(VIEW_DIR)/views_shift_$*.out
+
+$(VIEW_DIR)/$(DESIGN_TOP)_capture_%.lib: $(STAMPS)/views_%.sha $(VIEW_DIR)/$(DESIGN_TOP)_%.lib
+	VIEW_MODE=capture VIEW_CORNER=$* openroad -threads $(VIEW_THREADS) -no_init -exit \
+	  -log $(VIEW_DIR)/views_capture_$*.log flow/scripts/views.tcl > $(VIEW_DIR)/views_capture_$*.out
 
 views: $(VIEW_LIBS)
 
 # ---------------------------------------------------------------------------
 # Agreement of each view with the flat block
 # ---------------------------------------------------------------------------
+# Each mode's view against the block in that mode, at every corner
 check-views: $(VIEW_LIBS)
 	@status=0; \
-	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner openroad -threads $(VIEW_THREADS) -no_init -exit \
-	    -log $(VIEW_DIR)/check_$$corner.log scripts/check_views.tcl > /dev/null || status=1; \
-	  cat $(VIEW_DIR)/check_$$corner.rpt 2> /dev/null || { echo "check_views: no report at $$corner"; status=1; }; \
+	for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner openroad -threads $(VIEW_THREADS) -no_init -exit \
+	      -log $(VIEW_DIR)/check_$${mode}_$$corner.log scripts/check_views.tcl > /dev/null || status=1; \
+	    cat $(VIEW_DIR)/check_$${mode}_$$corner.rpt 2> /dev/null || { echo "check_views: no report in $$mode at $$corner"; status=1; }; \
+	  done; \
 	done; \
 	exit $$status
 
-# The check must fail on a missing view, an unknown line and a shifted arc
+# The check must fail on a missing view, an unknown line, a shifted arc and
+# a view of another mode
 views-bad: $(VIEW_DIR)/$(DESIGN_TOP)_ss.lib
 	tests/unit/views/views_bad.sh

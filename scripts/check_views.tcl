@@ -1,15 +1,25 @@
 # ===========================================================================
-# check_views.tcl  Timing view against the flat block, one corner
+# check_views.tcl  Timing view against the flat block, one mode and corner
 # ===========================================================================
 
 set corner $::env(VIEW_CORNER)
 set top    $::env(DESIGN_TOP)
 set limit  10.0
-set view   $::env(VIEW_DIR)/${top}_$corner.lib
+set mode   func
+if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) ne ""} {
+  set mode $::env(VIEW_MODE)
+}
+if {$mode ni {func shift capture}} {
+  error "mode $mode is none of func, shift, capture"
+}
+set view $::env(VIEW_DIR)/${top}_$corner.lib
+if {$mode ne "func"} {
+  set view $::env(VIEW_DIR)/${top}_${mode}_$corner.lib
+}
 if {[info exists ::env(VIEW_LIB)] && $::env(VIEW_LIB) ne ""} {
   set view $::env(VIEW_LIB)
 }
-set report $::env(VIEW_DIR)/check_$corner.rpt
+set report $::env(VIEW_DIR)/check_${mode}_$corner.rpt
 if {[info exists ::env(VIEW_REPORT)] && $::env(VIEW_REPORT) ne ""} {
   set report $::env(VIEW_REPORT)
 }
@@ -534,7 +544,7 @@ dict for {key table} $view_arcs {
 # ---------------------------------------------------------------------------
 set kinds {setup hold output_max output_min insertion_min insertion_max}
 set lines {}
-lappend lines "View $view at $corner against [file tail $::env(VIEW_ODB)]"
+lappend lines "View $view in $mode mode at $corner against [file tail $::env(VIEW_ODB)]"
 lappend lines "Worst difference, view as the chip derates it less the block with its own derates, in ps"
 lappend lines "(clock insertion without derates); every one must lie within $limit ps"
 lappend lines ""

@@ -38,7 +38,9 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fak
 # ---------------------------------------------------------------------------
 # Drivers and loads
 # ---------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+if {![info exists ::dpd_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [get_ports {coef_*}]
 set_load 3  [get_ports {obs_out_* ring_out_* scan_out*}]
 
@@ -83,7 +85,10 @@ set_output_delay {*}$ring_at -min -30 [get_ports {scan_out[7]}]
 # scan_out is defined in shift mode only (interface, port table). Here
 # scan_en is held low, so the neighbour's scan_in reaches only deselected SI
 # pins and nothing samples scan_out: its setup is not checked. Hold stays.
-set_false_path -setup -to $core_scan_out
+# The timing views keep the arc, as in func mode.
+if {![info exists ::dpd_views]} {
+  set_false_path -setup -to $core_scan_out
+}
 
 # Reset pins, north edge: in test mode they reach every register directly
 set_input_delay  {*}$core_at -max [expr {0.35 * $core_period}] [get_ports core_rst_n]

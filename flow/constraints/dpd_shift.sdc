@@ -38,7 +38,9 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fak
 # ---------------------------------------------------------------------------
 # Drivers and loads
 # ---------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+if {![info exists ::dpd_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [get_ports {coef_*}]
 set_load 3  [get_ports {obs_out_* ring_out_* scan_out*}]
 

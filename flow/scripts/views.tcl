@@ -1,5 +1,5 @@
 # ===========================================================================
-# views.tcl  Timing view of one corner, abstract at SS
+# views.tcl  Timing view of one mode and corner, abstract at SS
 # ===========================================================================
 
 set corner $::env(VIEW_CORNER)
@@ -7,6 +7,17 @@ set out    $::env(VIEW_DIR)
 set top    $::env(DESIGN_TOP)
 if {$corner ni {ss tt ff}} {
   error "views: corner $corner is none of ss, tt, ff"
+}
+set mode func
+if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) ne ""} {
+  set mode $::env(VIEW_MODE)
+}
+if {$mode ni {func shift capture}} {
+  error "views: mode $mode is none of func, shift, capture"
+}
+set view_name ${top}_$corner
+if {$mode ne "func"} {
+  set view_name ${top}_${mode}_$corner
 }
 file mkdir $out
 
@@ -62,8 +73,14 @@ foreach net [$block getNets] {
   }
 }
 
+# The func session extracts each corner, and the test modes read its SPEF
 if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
   read_spef $::env(VIEW_SPEF)
+} elseif {$routed && $mode ne "func"} {
+  if {![file readable $out/${top}_$corner.spef]} {
+    error "views: $out/${top}_$corner.spef is missing; the func view writes it"
+  }
+  read_spef $out/${top}_$corner.spef
 } elseif {$routed} {
   source flow/scripts/via_resistance.tcl
   define_process_corner -ext_model_index 0 X
@@ -92,8 +109,8 @@ set_propagated_clock [all_clocks]
 # write_timing_model sets the derates aside and keeps one clock-to-output per
 # arc, the latest. Its model is kept under model/ and completed below.
 file mkdir $out/model
-set model $out/model/${top}_$corner.lib
-write_timing_model -library_name ${top}_$corner -cell_name $top $model
+set model $out/model/$view_name.lib
+write_timing_model -library_name $view_name -cell_name $top $model
 
 # ---------------------------------------------------------------------------
 # Register clock arrival
@@ -105,8 +122,8 @@ write_timing_model -library_name ${top}_$corner -cell_name $top $model
 # comes after write_timing_model: a timing update ahead of it kept the port
 # loads in the model's clock-to-output tables, which the chip then added
 # again (run 15's views, 16.72 ps late at SS on coef_* with 10 fF).
-set fh [open $out/${top}_$corner.arrival w]
-puts $fh "# ${top}_$corner.arrival  Clock arrival at the mean register, written by views.tcl"
+set fh [open $out/$view_name.arrival w]
+puts $fh "# $view_name.arrival  Clock arrival at the mean register, written by views.tcl"
 puts $fh [format "# %-8s %10s %10s" clock "early ps" "late ps"]
 foreach clock [all_clocks] {
   set name [get_name $clock]
@@ -304,15 +321,15 @@ if {$depth != 0} {
   error "views: $model ends inside a group"
 }
 
-set fh [open $out/${top}_$corner.lib w]
+set fh [open $out/$view_name.lib w]
 puts $fh [join $view "\n"]
 close $fh
-puts "views: $written tables changed in $out/${top}_$corner.lib"
+puts "views: $written tables changed in $out/$view_name.lib"
 
 # The block's own routing fills M1 to M7, and the chip routes nothing across
 # it because every east pin abuts a west pin. Each used layer is therefore
 # blocked whole, which keeps the chip's router off the block and the
 # abstract small. Only the chip's M8 and M9 straps cross it.
-if {$corner eq "ss"} {
+if {$corner eq "ss" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $out/$top.lef
 }

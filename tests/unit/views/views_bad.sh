@@ -12,7 +12,7 @@ rm -rf "$out"
 mkdir -p "$out"
 
 check() {
-  VIEW_CORNER=ss VIEW_LIB=$1 VIEW_REPORT=$out/$2.rpt \
+  VIEW_MODE=${3:-func} VIEW_CORNER=ss VIEW_LIB=$1 VIEW_REPORT=$out/$2.rpt \
     openroad -threads 2 -no_init -exit scripts/check_views.tcl > "$out/$2.log" 2>&1
 }
 
@@ -78,4 +78,25 @@ if ! grep "^  ref_i\[0\] *setup *core_clk *rise *rise" "$out/shifted.rpt"; then
   echo "views_bad: FAIL, the check missed the shifted arc on ref_i[0]"
   exit 1
 fi
-echo "views_bad: PASS, a missing view, an unknown line, the tool's own model and a shifted arc each fail"
+# The func view read in the test modes. In capture mode test_mode takes
+# core_rst_n past the synchronizers to every core register, and in shift
+# mode scan_en is timed, which the func view holds at 0.
+if check "$view" capture_by_func capture; then
+  echo "views_bad: FAIL, the func view passed in capture mode"
+  exit 1
+fi
+if ! grep -q -E "^  core_rst_n +setup " "$out/capture_by_func.rpt"; then
+  cat "$out/capture_by_func.rpt"
+  echo "views_bad: FAIL, the func view in capture mode missed no core_rst_n setup arc"
+  exit 1
+fi
+if check "$view" shift_by_func shift; then
+  echo "views_bad: FAIL, the func view passed in shift mode"
+  exit 1
+fi
+if ! grep -q -E "^  scan_en +(setup|hold) " "$out/shift_by_func.rpt"; then
+  cat "$out/shift_by_func.rpt"
+  echo "views_bad: FAIL, the func view in shift mode missed no scan_en arc"
+  exit 1
+fi
+echo "views_bad: PASS, a missing view, an unknown line, the tool's own model, a shifted arc and the func view in capture and shift mode each fail"
