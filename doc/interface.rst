@@ -270,13 +270,17 @@ boninite_dpd.gds            gds           Layout, the SRAMs as references to
 boninite_dpd.lef            views         Abstract: west and east pins on M4,
                                           south and north pins on M5, supply
                                           straps on M7, obstructions
-boninite_dpd_ss.lib,        views         Timing model at each corner, one
-_tt.lib, _ff.lib                          session a corner, written without a
-                                          driving cell on the clock pins
+boninite_dpd_ss.lib,        views         Timing model of the func mode at
+_tt.lib, _ff.lib                          each corner, one session a corner,
+                                          written without a driving cell on the
+                                          clock pins
+boninite_dpd_shift_ss.lib,  views         Timing models of the shift and
+_capture_ss.lib, and                      capture modes, written in the same
+their _tt and _ff                         way
 boninite_dpd_ss.arrival,    views         Early and late clock arrival of both
-_tt.arrival, _ff.arrival                  clocks at the register nearest the
-                                          mean, from the clock pins, for the
-                                          chip's SDC of the timing models
+_tt.arrival, _ff.arrival,                 clocks at the register nearest the
+and one beside each                       mean, from the clock pins, for the
+shift and capture model                   chip's SDC of the timing models
 boninite_dpd.v              final         Netlist without supply pins
 boninite_dpd_pg.v           final         Netlist with supply pins
 boninite_dpd_ss.spef,       views         Parasitics of the routed macro, one

@@ -27,8 +27,10 @@ take() {
 take "$BUILD_DIR/final/${DESIGN_NAME}_final.gds" "$top.gds"
 take "$VIEW_DIR/$top.lef" "$top.lef"
 for corner in ss tt ff; do
-  take "$VIEW_DIR/${top}_$corner.lib" "${top}_$corner.lib"
-  take "$VIEW_DIR/${top}_$corner.arrival" "${top}_$corner.arrival"
+  for view in ${top}_$corner ${top}_shift_$corner ${top}_capture_$corner; do
+    take "$VIEW_DIR/$view.lib" "$view.lib"
+    take "$VIEW_DIR/$view.arrival" "$view.arrival"
+  done
   take "$VIEW_DIR/${top}_$corner.spef" "${top}_$corner.spef"
 done
 take "$BUILD_DIR/final/${DESIGN_NAME}_final.v" "$top.v"
