@@ -150,8 +150,10 @@ arrival at the register nearest the mean (``boninite_dpd_CORNER.arrival``,
 two-instance row counts its port budgets from virtual clocks
 (core_clk_at_registers, ring_clk_at_registers) whose latency is that
 arrival, midway between early and late, plus the row's own arrival at the
-instances' clock pins. Flat timing of the row sees the registers and counts
-from their mean arrival directly.
+instances' clock pins. The row's sign-off reads the views of the mode that
+it times: the func views at SS, TT and FF, and the shift and capture views at
+SS and FF. Flat timing of the row sees the registers and counts from their
+mean arrival directly.
 
 core_rst_n and ring_rst_n have the edge budget of 35% in every mode. In func
 mode they reach only the first stage of their synchronizer. The wiring from

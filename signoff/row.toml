@@ -19,11 +19,18 @@ gds   = "$build/final/row_final.gds"
 # ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
+# Each mode reads the macro's view of that mode, through corners of its own
 [[macro]]
 name = "boninite_dpd"
 lef  = "$views/boninite_dpd.lef"
 gds  = "$macro_gds"
-lib  = { slow = "$views/boninite_dpd_ss.lib", typical = "$views/boninite_dpd_tt.lib", fast = "$views/boninite_dpd_ff.lib" }
+lib.SS         = "$views/boninite_dpd_ss.lib"
+lib.TT         = "$views/boninite_dpd_tt.lib"
+lib.FF         = "$views/boninite_dpd_ff.lib"
+lib.SS_shift   = "$views/boninite_dpd_shift_ss.lib"
+lib.FF_shift   = "$views/boninite_dpd_shift_ff.lib"
+lib.SS_capture = "$views/boninite_dpd_capture_ss.lib"
+lib.FF_capture = "$views/boninite_dpd_capture_ff.lib"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -51,19 +58,54 @@ period_ns = 5.0
 uncertainty_ns = [0.010, 0.035]
 
 # ---------------------------------------------------------------------------
-# Modes
+# Corners and modes
 # ---------------------------------------------------------------------------
+# The kit's corners time the func mode. The test modes are timed at the
+# kit's slow and fast Liberty under corners of their own, which differ only
+# in the macro's view.
+[[corner]]
+name = "SS"
+
+[[corner]]
+name = "TT"
+
+[[corner]]
+name = "FF"
+
+[[corner]]
+name = "SS_shift"
+role = "slow"
+lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2[0-2]*.lib*"]
+
+[[corner]]
+name = "FF_shift"
+role = "fast"
+lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_FF_nldm_2[0-2]*.lib*"]
+
+[[corner]]
+name = "SS_capture"
+role = "slow"
+lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2[0-2]*.lib*"]
+
+[[corner]]
+name = "FF_capture"
+role = "fast"
+lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_FF_nldm_2[0-2]*.lib*"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/row_func.sdc"]
+corners = ["SS", "TT", "FF"]
 
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/row_shift.sdc"]
+corners = ["SS_shift", "FF_shift"]
 
 [[mode]]
 name = "capture"
 sdc = ["flow/constraints/row_capture.sdc"]
+corners = ["SS_capture", "FF_capture"]
 
 # ---------------------------------------------------------------------------
 # Asynchronous inputs
