@@ -140,14 +140,25 @@ scan_in, scan_out            shift clock   35% of 10 ns    0
 The -30 ps minimum output delay on the east ports leaves 30 ps of the
 abutted hold margin for the skew between two instances' trees.
 
+Each mode has its own timing views, written from that mode's constraints at
+SS, TT and FF. The func views hold scan_en and test_mode at 0. The capture
+views hold scan_en at 0 and test_mode at 1, so they carry the arcs from
+core_rst_n and ring_rst_n straight to every register and to the clock gates'
+enables. The shift views time scan_en as an input of both clocks, so they
+carry its arcs to the scan flops and the clock gates. Each view's port timing
+is checked against the block's own in its mode (``make check-views``).
+
 A level that reads the macro through its timing views sees none of its
 registers. Beside each view, the view flow writes the early and late clock
-arrival at the register nearest the mean (``boninite_dpd_CORNER.arrival``).
-The two-instance row counts its port budgets from virtual clocks
+arrival at the register nearest the mean (``boninite_dpd_CORNER.arrival``,
+``boninite_dpd_MODE_CORNER.arrival`` for shift and capture). The
+two-instance row counts its port budgets from virtual clocks
 (core_clk_at_registers, ring_clk_at_registers) whose latency is that
 arrival, midway between early and late, plus the row's own arrival at the
-instances' clock pins. Flat timing of the row sees the registers and counts
-from their mean arrival directly.
+instances' clock pins. The row's sign-off reads the views of the mode that
+it times: the func views at SS, TT and FF, and the shift and capture views at
+SS and FF. Flat timing of the row sees the registers and counts from their
+mean arrival directly.
 
 core_rst_n and ring_rst_n have the edge budget of 35% in every mode. In func
 mode they reach only the first stage of their synchronizer. The wiring from
@@ -276,13 +287,17 @@ boninite_dpd.gds            gds           Layout, the SRAMs as references to
 boninite_dpd.lef            views         Abstract: west and east pins on M4,
                                           south and north pins on M5, supply
                                           straps on M7, obstructions
-boninite_dpd_ss.lib,        views         Timing model at each corner, one
-_tt.lib, _ff.lib                          session a corner, written without a
-                                          driving cell on the clock pins
+boninite_dpd_ss.lib,        views         Timing model of the func mode at
+_tt.lib, _ff.lib                          each corner, one session a corner,
+                                          written without a driving cell on the
+                                          clock pins
+boninite_dpd_shift_ss.lib,  views         Timing models of the shift and
+_capture_ss.lib, and                      capture modes, written in the same
+their _tt and _ff                         way
 boninite_dpd_ss.arrival,    views         Early and late clock arrival of both
-_tt.arrival, _ff.arrival                  clocks at the register nearest the
-                                          mean, from the clock pins, for the
-                                          chip's SDC of the timing models
+_tt.arrival, _ff.arrival,                 clocks at the register nearest the
+and one beside each                       mean, from the clock pins, for the
+shift and capture model                   chip's SDC of the timing models
 boninite_dpd.v              final         Netlist without supply pins
 boninite_dpd_pg.v           final         Netlist with supply pins
 boninite_dpd_ss.spef,       views         Parasitics of the routed macro, one
