@@ -89,7 +89,10 @@ set_output_delay {*}$ring_at -min -30 [get_ports {scan_out[7]}]
 # scan_out is defined in shift mode only (interface, port table). Here
 # scan_en is held low, so the neighbour's scan_in reaches only deselected SI
 # pins and nothing samples scan_out: its setup is not checked. Hold stays.
-set_false_path -setup -to $core_scan_out
+# The timing views keep the arc, which the row's shift mode times.
+if {![info exists ::dpd_views]} {
+  set_false_path -setup -to $core_scan_out
+}
 
 # Reset pins, north edge: the edge budget, set aside below by their bound
 set_input_delay  {*}$core_at -max [expr {0.35 * $core_period}] [get_ports core_rst_n]
