@@ -6,7 +6,7 @@
 Release notes
 ===============
 
-:Revision: 1.1 (release 1.1 in progress)
+:Revision: 1.2 (release 1.2 in progress)
 
 Each release of the macro ``boninite_dpd`` is built by one release run from
 one commit, with an empty build folder. The sections below give what each
@@ -223,3 +223,53 @@ which the run records replace. Two more are release 1.1's own:
 * The tree stage's scan link report is written before the constraints are
   read again with the tree, so its input links from the scan_in ports read
   short; the links between registers are timed with the tree in place.
+
+3 Release 1.2
+=============
+
+3.1 Changes
+-----------
+
+Release 1.2 repairs three faults of the RTL that the ports show, the bound
+on the reset pins, the timing views and the hand-off constraints. It keeps
+release 1.1's flow, the outline, the pins and the port budgets. Release 1.1
+was not released, since its RTL changed before its release run.
+
+* A capture window can open in the cycle after coef_last after every
+  publication. Before, a block's publication freed its bank two register
+  stages after coef_last, so x(0) came a cycle late and a source that sends
+  256 samples from the earliest cycle lost every window after the first
+  block (bench run window).
+* A skipped update flags only the overflows of pass 1 and alpha. Before,
+  h = g lambda_inv was formed in every update, and its overflow set
+  OVERFLOW for an alpha of +0 or -0.99 (bench run skip_flags).
+* An update whose alpha is below lambda is skipped, and P restarts from
+  delta_inv * I with w kept (specification, section 2.4, and design review
+  finding DR-26). With the conventional update alone, P turned indefinite
+  in 16 significant bits and the adaptation diverged within a few blocks at
+  the register defaults. DELTA_INV is now taken at the start of every
+  update, a skipped update takes 792 cycles, and adaptation is specified
+  for LAMBDA 0.97 to 1.0 and DELTA_INV 1.0 to 10,000 (model tests of ten
+  blocks and more, bench runs sustain and alpha_ovf).
+* The reset pins' bound in func mode gives the wiring one period of the
+  pin's clock after its input delay, at both levels. Before, the input
+  delay and the register arrival were taken out of that period.
+* The timing views model each mode (func, shift and capture) at SS, TT and
+  FF, the views check compares every mode, and the row's sign-off reads the
+  view of the mode that it times.
+* CI runs the row's early sign-off, on the row placed against views of the
+  placed macro.
+* The layout stages' content stamps count only the functional SDC, which
+  is the only one that they read.
+
+The synthesized netlist has 100,803 logic cells, 15,766 flip-flops and 712
+buffers (run 28), against 100,493, 15,742 and 712 in release 1.1.
+
+3.2 State
+---------
+
+Release 1.2 is not signed off. Its layout run is run 28 (section 2 of its
+record, "Runs 27 and 28, repairs of release 1.2"), and the sign-off of both
+levels with the release bars is still to be made on it. Release 1.0's known
+limits (section 1.4) and the scan link report item of section 2.2 hold for
+release 1.2 too.

@@ -6,7 +6,7 @@
 Boninite-DPD macro specification
 ==================================
 
-:Revision: 1.1 (release 1.1 in progress)
+:Revision: 1.2 (release 1.2 in progress)
 
 1 Overview
 ==========
