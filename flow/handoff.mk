@@ -3,9 +3,11 @@
 # ===========================================================================
 
 HANDOFF_MODES    = func shift capture
+HANDOFF_CORNERS  = ss tt ff
 HANDOFF_SDC_DIR ?= $(BUILD_DIR)/handoff_sdc
 HANDOFF_DIR     ?= $(BUILD_DIR)/handoff
-HANDOFF_SPEF     = $(VIEW_DIR)/$(DESIGN_TOP)_ss.spef
+HANDOFF_ITEMS    = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_TIMING   = $(foreach item,$(HANDOFF_ITEMS),$(HANDOFF_SDC_DIR)/$(item).ports)
 HANDOFF_SDCS     = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/$(DESIGN_TOP)_$(mode).sdc)
 HANDOFF_SCRIPTS  = flow/handoff.mk flow/scripts/handoff_sdc.tcl flow/scripts/handoff_slacks.tcl \
                    flow/scripts/handoff_sdc.py
@@ -13,37 +15,50 @@ HANDOFF_SCRIPTS  = flow/handoff.mk flow/scripts/handoff_sdc.tcl flow/scripts/han
 SIGNOFF_REPORT  ?= build/signoff/$(DESIGN_NAME)/report.json
 CHAINS           = $(BUILD_DIR)/final/$(DESIGN_NAME)_chains.txt
 
+# Mode and corner of a MODE_CORNER stem
+handoff_mode     = $(word 1,$(subst _, ,$*))
+handoff_corner   = $(word 2,$(subst _, ,$*))
+
 export HANDOFF_SDC_DIR HANDOFF_DIR SIGNOFF_REPORT
 
 .PHONY: handoff-sdc check-handoff-sdc handoff-sdc-bad chains chain-trace-bad handoff
-.PRECIOUS: $(STAMPS)/handoff_sdc_%.sha
+.PRECIOUS: $(STAMPS)/handoff_sdc_%.sha $(HANDOFF_SDC_DIR)/%.ports
+
+# ---------------------------------------------------------------------------
+# Register clock arrival and the flow SDC's port slacks, one openroad
+# session for each mode and corner
+# ---------------------------------------------------------------------------
+$(STAMPS)/handoff_sdc_%.sha: $(VIEW_LIBS) FORCE
+	$(call stamp,$(VIEW_ODB) $(VIEW_DIR)/$(DESIGN_TOP)_$(handoff_corner).spef \
+	  flow/constraints/dpd_$(handoff_mode).sdc $(HANDOFF_SCRIPTS))
+
+$(HANDOFF_SDC_DIR)/%.ports: $(STAMPS)/handoff_sdc_%.sha
+	@mkdir -p $(HANDOFF_SDC_DIR)
+	HANDOFF_MODE=$(handoff_mode) HANDOFF_CORNER=$(handoff_corner) HANDOFF_ODB=$(VIEW_ODB) \
+	  HANDOFF_SPEF=$(VIEW_DIR)/$(DESIGN_TOP)_$(handoff_corner).spef \
+	  openroad -threads $(VIEW_THREADS) -no_init -exit -log $(HANDOFF_SDC_DIR)/$*.log \
+	  flow/scripts/handoff_sdc.tcl > $(HANDOFF_SDC_DIR)/$*.out
 
 # ---------------------------------------------------------------------------
 # One SDC per mode that stands alone: no helper, no flow branches, the
 # register clock arrival as numbers (flow/scripts/handoff_sdc.py)
 # ---------------------------------------------------------------------------
-$(STAMPS)/handoff_sdc_%.sha: $(VIEW_DIR)/$(DESIGN_TOP)_ss.lib FORCE
-	$(call stamp,$(VIEW_ODB) $(HANDOFF_SPEF) flow/constraints/dpd_$*.sdc $(HANDOFF_SCRIPTS))
-
-$(HANDOFF_SDC_DIR)/$(DESIGN_TOP)_%.sdc: $(STAMPS)/handoff_sdc_%.sha
-	@mkdir -p $(HANDOFF_SDC_DIR)
-	HANDOFF_MODE=$* HANDOFF_ODB=$(VIEW_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF) \
-	  openroad -threads $(VIEW_THREADS) -no_init -exit -log $(HANDOFF_SDC_DIR)/$*.log \
-	  flow/scripts/handoff_sdc.tcl > $(HANDOFF_SDC_DIR)/$*.out
-	python3 flow/scripts/handoff_sdc.py $* flow/constraints/dpd_$*.sdc $(HANDOFF_SDC_DIR)/$*.arrival $@
+$(HANDOFF_SDC_DIR)/$(DESIGN_TOP)_%.sdc: $(HANDOFF_SDC_DIR)/%_ss.ports
+	python3 flow/scripts/handoff_sdc.py $* flow/constraints/dpd_$*.sdc $(HANDOFF_SDC_DIR)/$*_ss.arrival $@
 
 handoff-sdc: $(HANDOFF_SDCS)
 
 # ---------------------------------------------------------------------------
-# Each hand-off SDC, read with the final netlist and the SS parasitics, gives
-# the sign-off run's worst setup and hold slack of its mode and the flow
-# SDC's slack through every port, each within 1 ps
+# Each mode's hand-off SDC, read at SS, TT and FF with the final netlist and
+# that corner's parasitics, gives the flow SDC's slack through every port at
+# that corner and the sign-off run's worst slacks at SS and FF, each within
+# 1 ps
 # ---------------------------------------------------------------------------
-check-handoff-sdc: $(HANDOFF_SDCS)
-	scripts/check_handoff_sdc.sh $(HANDOFF_SDC_DIR) $(SIGNOFF_REPORT) $(HANDOFF_MODES)
+check-handoff-sdc: $(HANDOFF_SDCS) $(HANDOFF_TIMING)
+	scripts/check_handoff_sdc.sh $(HANDOFF_SDC_DIR) $(SIGNOFF_REPORT) $(HANDOFF_ITEMS)
 
 # The check must fail on a dropped output delay and on a shifted arrival
-handoff-sdc-bad: $(HANDOFF_SDCS)
+handoff-sdc-bad: $(HANDOFF_SDCS) $(HANDOFF_TIMING)
 	tests/unit/handoff/handoff_sdc_bad.sh
 
 # ---------------------------------------------------------------------------

@@ -1,21 +1,23 @@
 #!/usr/bin/env python3
-"""Compares the hand-off SDCs' slacks with the sign-off run and the flow SDCs.
+"""Compares the hand-off SDCs' slacks with the flow SDCs and the sign-off run.
 
-Usage: check_handoff_sdc.py CHECK_DIR REFERENCE_DIR REPORT_JSON MODE...
+Usage: check_handoff_sdc.py CHECK_DIR REFERENCE_DIR REPORT_JSON MODE_CORNER...
 
-For each mode, CHECK_DIR/check_MODE.ports holds the slacks that the hand-off
-SDC gives on the final netlist (check_handoff_sdc.tcl), and
-REFERENCE_DIR/MODE.ports those of the flow SDC on the final database
-(handoff_sdc.tcl). The worst setup and hold slack of each mode must lie
-within 1 ps of the sign-off run's figures at SS (setup_slack_MODE_SS_ns,
-hold_slack_MODE_SS_ns in REPORT_JSON), and every port's setup and hold
-slack within 1 ps of the flow SDC's, with the same ports timed. A missing
-file, figure or line, or an unparsed line, fails the check.
+For each mode and corner, CHECK_DIR/check_MODE_CORNER.ports holds the slacks
+that the hand-off SDC gives on the final netlist at that corner
+(check_handoff_sdc.tcl), and REFERENCE_DIR/MODE_CORNER.ports those of the
+flow SDC on the final database at the same corner (handoff_sdc.tcl). Every
+port's setup and hold slack and the worst of the mode must lie within 1 ps
+of the flow SDC's, with the same ports timed. At SS and FF, the corners that
+the sign-off run times, the worst setup and hold slack must also lie within
+1 ps of its figures (setup_slack_MODE_SS_ns and so on in REPORT_JSON). A
+missing file, figure or line, or an unparsed line, fails the check.
 """
 import json
 import sys
 
 LIMIT_PS = 1.0
+SIGNED_OFF = ("ss", "ff")
 
 
 def read_ports(path):
@@ -61,45 +63,58 @@ def text(value):
 
 def main():
     if len(sys.argv) < 5:
-        raise SystemExit("usage: check_handoff_sdc.py CHECK_DIR REFERENCE_DIR REPORT_JSON MODE...")
-    check_dir, reference_dir, report_path, modes = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:]
+        raise SystemExit("usage: check_handoff_sdc.py CHECK_DIR REFERENCE_DIR REPORT_JSON MODE_CORNER...")
+    check_dir, reference_dir, report_path, items = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:]
     try:
         figures = json.load(open(report_path))["figures"]
     except (OSError, ValueError, KeyError) as error:
         raise SystemExit(f"check_handoff_sdc: cannot read the sign-off figures in {report_path}: {error}")
 
     failed = False
-    print(f"Hand-off SDCs against sign-off ({report_path}) and the flow SDCs, SS, ps; limit {LIMIT_PS} ps")
-    print(f"{'mode':8} {'check':6} {'hand-off':>10} {'sign-off':>10} {'diff':>8}")
     misses = []
-    for mode in modes:
-        ports, worst = read_ports(f"{check_dir}/check_{mode}.ports")
-        reference, _ = read_ports(f"{reference_dir}/{mode}.ports")
+    print(f"Hand-off SDCs against the flow SDCs and sign-off ({report_path}), ps; limit {LIMIT_PS} ps")
+    print(f"{'mode':8} {'corner':6} {'check':6} {'hand-off':>10} {'flow':>10} {'sign-off':>10}")
+    for item in items:
+        mode, _, corner = item.rpartition("_")
+        if not mode or corner not in ("ss", "tt", "ff"):
+            raise SystemExit(f"check_handoff_sdc: {item} is no MODE_CORNER of ss, tt or ff")
+        ports, worst = read_ports(f"{check_dir}/check_{item}.ports")
+        reference, flow_worst = read_ports(f"{reference_dir}/{item}.ports")
+        label = f"{mode:8} {corner.upper():6}"
+
+        # Worst slack of the mode
         for side in ("setup", "hold"):
-            key = f"{side}_slack_{mode}_SS_ns"
-            if key not in figures:
-                raise SystemExit(f"check_handoff_sdc: {report_path} has no figure {key}")
-            signoff = figures[key] * 1000.0
-            ours = worst[side]
-            diff = None if ours is None else ours - signoff
-            bad = ours is None or abs(diff) > LIMIT_PS
+            ours, theirs = worst[side], flow_worst[side]
+            bad = differs(ours, theirs)
+            signoff = None
+            if corner in SIGNED_OFF:
+                key = f"{side}_slack_{mode}_{corner.upper()}_ns"
+                if key not in figures:
+                    raise SystemExit(f"check_handoff_sdc: {report_path} has no figure {key}")
+                signoff = figures[key] * 1000.0
+                bad |= ours is None or abs(ours - signoff) > LIMIT_PS
             failed |= bad
-            print(f"{mode:8} {side:6} {text(ours):>10} {signoff:10.3f} {text(diff):>8}{'  MISS' if bad else ''}")
+            shown = "-" if signoff is None else f"{signoff:.3f}"
+            print(f"{label} {side:6} {text(ours):>10} {text(theirs):>10} {shown:>10}{'  MISS' if bad else ''}")
+
+        # Every port against the flow SDC
         if set(ports) != set(reference):
             failed = True
             for name in sorted(set(ports) ^ set(reference)):
-                misses.append(f"{mode:8} {name:20} port only in {'the hand-off' if name in ports else 'the flow'} timing")
+                where = "the hand-off" if name in ports else "the flow"
+                misses.append(f"{label} {name:20} port only in {where} timing")
         largest = 0.0
         for name in sorted(set(ports) & set(reference)):
             for index, side in enumerate(("setup", "hold")):
                 ours, theirs = ports[name][index], reference[name][index]
                 if differs(ours, theirs):
                     failed = True
-                    misses.append(f"{mode:8} {name:20} {side:6} hand-off {text(ours)} flow {text(theirs)}")
-                elif ours is not None:
+                    misses.append(f"{label} {name:20} {side:6} hand-off {text(ours)} flow {text(theirs)}")
+                if ours is not None and theirs is not None:
                     largest = max(largest, abs(ours - theirs))
         timed = sum(1 for value in reference.values() if value != (None, None))
-        print(f"{mode:8} ports  {len(reference)} compared, {timed} timed, largest difference {largest:.3f}")
+        print(f"{label} ports  {len(reference)} compared, {timed} timed, largest difference {largest:.3f}")
+
     if misses:
         print(f"\n{len(misses)} misses:")
         for line in misses:

@@ -2,16 +2,21 @@
 # check_handoff_sdc.tcl  Slacks of one hand-off SDC on the final netlist
 # ===========================================================================
 
-# Reads the final netlist (Verilog, as handed off) with the SS views and the
-# hand-off SS parasitics, then the hand-off SDC alone, and writes the worst
-# slack through each port and of the mode (handoff_slacks.tcl). Timing
-# settings as the sign-off timing takes them: on-chip variation, recovery
-# and removal, gated-clock checks; the SDC itself propagates the clocks.
+# Reads the final netlist (Verilog, as handed off) with one corner's views
+# and that corner's hand-off parasitics, then the hand-off SDC alone, and
+# writes the worst slack through each port and of the mode
+# (handoff_slacks.tcl). Timing settings as the sign-off timing takes them:
+# on-chip variation, recovery and removal, gated-clock checks; the SDC itself
+# propagates the clocks.
 
 set sdc    $::env(CHECK_SDC)
 set ports  $::env(CHECK_PORTS)
+set corner $::env(CHECK_CORNER)
 set top    $::env(DESIGN_TOP)
 file delete $ports
+if {$corner ni {ss tt ff}} {
+  error "check_handoff_sdc: corner $corner is none of ss, tt, ff"
+}
 foreach file [list $sdc $::env(CHECK_NETLIST) $::env(CHECK_SPEF)] {
   if {![file readable $file]} {
     error "check_handoff_sdc: $file is missing"
@@ -21,7 +26,15 @@ foreach file [list $sdc $::env(CHECK_NETLIST) $::env(CHECK_SPEF)] {
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(SC_SLVT_LEF) $::env(MACRO_LEF)] {
   read_lef $lef
 }
-foreach lib [concat $::env(SS_LIB) $::env(SS_SLVT_LIB) $::env(CLOCK_SLVT_LIB_SS) $::env(MACRO_LIB)] {
+set kit [string toupper $corner]
+set libs {}
+foreach variable [list ${kit}_LIB ${kit}_SLVT_LIB CLOCK_SLVT_LIB_$kit MACRO_LIB] {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    error "check_handoff_sdc: $variable is not set"
+  }
+  lappend libs {*}$::env($variable)
+}
+foreach lib $libs {
   read_liberty $lib
 }
 read_verilog $::env(CHECK_NETLIST)
@@ -51,4 +64,4 @@ sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
 source flow/scripts/handoff_slacks.tcl
-write_port_slacks $ports "hand-off [file tail $sdc]"
+write_port_slacks $ports $kit "hand-off [file tail $sdc]"

@@ -30,19 +30,25 @@ def fail(message):
     sys.exit(f"handoff_sdc.py: {message}")
 
 
-def read_arrivals(path):
+def read_arrivals(path, corner):
     arrivals = {}
+    measured = None
     with open(path) as fh:
         for line in fh:
             if line.startswith("#") or not line.strip():
                 continue
             words = line.split()
+            if words[0] == "corner" and len(words) == 2:
+                measured = words[1]
+                continue
             if len(words) != 4:
                 fail(f"{path}: unparsed line: {line.strip()}")
             clock, early, late, register = words
             arrivals[clock] = (float(early), float(late), register)
     if not arrivals:
         fail(f"{path}: no arrival")
+    if measured != corner:
+        fail(f"{path}: measured at {measured}, not at {corner}")
     return arrivals
 
 
@@ -97,7 +103,7 @@ def main():
     if len(sys.argv) != 5:
         fail("usage: handoff_sdc.py MODE FLOW_SDC ARRIVAL OUT_SDC")
     mode, flow_sdc, arrival_path, out_sdc = sys.argv[1:]
-    arrivals = read_arrivals(arrival_path)
+    arrivals = read_arrivals(arrival_path, "ss")
     with open(flow_sdc) as fh:
         lines = fh.read().split("\n")
 

@@ -1,26 +1,35 @@
 # ===========================================================================
-# handoff_sdc.tcl  Register clock arrival and port slacks of one mode, at SS
+# handoff_sdc.tcl  Register clock arrival and port slacks, one mode and corner
 # ===========================================================================
 
-# Reads the final database with the SS views and the hand-off SS parasitics,
-# sources the mode's flow constraints, and writes beside the hand-off SDCs:
-#   MODE.arrival  for each clock, the register that at_mean_arrival picks and
-#                 its early and late clock arrival in ps, with the derates in
-#                 force; handoff_sdc.py writes these into the hand-off SDC
-#   MODE.ports    worst setup and hold slack through each port in ps, and the
-#                 worst of the mode, which the hand-off SDC check compares
-# Settings as the sign-off timing takes them: propagated clocks, on-chip
-# variation, recovery and removal, gated-clock checks.
+# The arrival file gives handoff_sdc.py the register that at_mean_arrival
+# picks at this corner and its early and late clock arrival, with the
+# derates in force. The ports file holds the flow constraints' slack through
+# each port, which the hand-off SDC check compares. One corner is loaded, as
+# in the sign-off timing: with several, the helper picks the register nearest
+# the mean over all of them.
 
-set mode $::env(HANDOFF_MODE)
-set out  $::env(HANDOFF_SDC_DIR)
-set top  $::env(DESIGN_TOP)
+set mode   $::env(HANDOFF_MODE)
+set corner $::env(HANDOFF_CORNER)
+set out    $::env(HANDOFF_SDC_DIR)
+set top    $::env(DESIGN_TOP)
 if {$mode ni {func shift capture}} {
   error "handoff_sdc: mode $mode is none of func, shift, capture"
 }
+if {$corner ni {ss tt ff}} {
+  error "handoff_sdc: corner $corner is none of ss, tt, ff"
+}
 file mkdir $out
 
-foreach lib [concat $::env(SS_LIB) $::env(SS_SLVT_LIB) $::env(CLOCK_SLVT_LIB_SS) $::env(MACRO_LIB)] {
+set kit [string toupper $corner]
+set libs {}
+foreach variable [list ${kit}_LIB ${kit}_SLVT_LIB CLOCK_SLVT_LIB_$kit MACRO_LIB] {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    error "handoff_sdc: $variable is not set"
+  }
+  lappend libs {*}$::env($variable)
+}
+foreach lib $libs {
   read_liberty $lib
 }
 read_db $::env(HANDOFF_ODB)
@@ -45,8 +54,9 @@ source [file dirname [info script]]/handoff_slacks.tcl
 # ---------------------------------------------------------------------------
 # Register clock arrival
 # ---------------------------------------------------------------------------
-set fh [open $out/$mode.arrival w]
-puts $fh "# $mode.arrival  Clock arrival at the register nearest the mean, SS, ps; written by handoff_sdc.tcl"
+set fh [open $out/${mode}_$corner.arrival w]
+puts $fh "# ${mode}_$corner.arrival  Clock arrival at the register nearest the mean, $kit, ps; written by handoff_sdc.tcl"
+puts $fh "corner $corner"
 puts $fh [format "# %-8s %10s %10s  %s" clock "early" "late" register]
 set names {}
 foreach clock [all_clocks] {
@@ -66,4 +76,4 @@ foreach clock [lsort $names] {
 }
 close $fh
 
-write_port_slacks $out/$mode.ports "flow constraints dpd_$mode.sdc"
+write_port_slacks $out/${mode}_$corner.ports $kit "flow constraints dpd_$mode.sdc"

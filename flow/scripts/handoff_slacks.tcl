@@ -2,9 +2,9 @@
 # handoff_slacks.tcl  Worst setup and hold slack of a mode and of each port
 # ===========================================================================
 
-# write_port_slacks FILE SOURCE: one line per port that is no supply and no
-# clock source, 'port NAME SETUP HOLD' in ps ('none' where no path is timed),
-# then 'worst setup S' and 'worst hold H' over the whole mode.
+# write_port_slacks FILE CORNER SOURCE: one line per port that is no supply
+# and no clock source, 'port NAME SETUP HOLD' in ps ('none' where no path is
+# timed), then 'worst setup S' and 'worst hold H' over the whole mode.
 proc slack_text {value} {
   if {![string is double -strict $value] || abs($value) > 1e20} {
     return none
@@ -12,7 +12,7 @@ proc slack_text {value} {
   return [format %.3f $value]
 }
 
-proc write_port_slacks {file source} {
+proc write_port_slacks {file corner source} {
   set clock_ports {}
   foreach clock [all_clocks] {
     foreach pin [get_property $clock sources] {
@@ -21,7 +21,7 @@ proc write_port_slacks {file source} {
   }
   sta::worst_slack_cmd max
   set fh [open $file w]
-  puts $fh "# [file tail $file]  Worst slack through each port, SS, ps, under $source; written by handoff_slacks.tcl"
+  puts $fh "# [file tail $file]  Worst slack through each port, $corner, ps, under $source; written by handoff_slacks.tcl"
   set names {}
   foreach object [concat [all_inputs] [all_outputs]] {
     lappend names [get_full_name $object]

@@ -13,7 +13,7 @@ rm -rf "$out"
 
 check() {
   mkdir -p "$out/$1"
-  CHECK_SDC_DIR=$out/$1 scripts/check_handoff_sdc.sh "$HANDOFF_SDC_DIR" "$report" func > "$out/$1.log" 2>&1
+  CHECK_SDC_DIR=$out/$1 scripts/check_handoff_sdc.sh "$HANDOFF_SDC_DIR" "$report" func_ss > "$out/$1.log" 2>&1
 }
 
 # The output delay for hold on obs_out_* dropped: those ports' hold goes
