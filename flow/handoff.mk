@@ -8,7 +8,7 @@ HANDOFF_SDC_DIR ?= $(BUILD_DIR)/handoff_sdc
 HANDOFF_DIR     ?= $(BUILD_DIR)/handoff
 HANDOFF_ITEMS    = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_TIMING   = $(foreach item,$(HANDOFF_ITEMS),$(HANDOFF_SDC_DIR)/$(item).ports)
-HANDOFF_SDCS     = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/$(DESIGN_TOP)_$(mode).sdc)
+HANDOFF_SDCS     = $(foreach item,$(HANDOFF_ITEMS),$(HANDOFF_SDC_DIR)/$(DESIGN_TOP)_$(item).sdc)
 HANDOFF_SCRIPTS  = flow/handoff.mk flow/scripts/handoff_sdc.tcl flow/scripts/handoff_slacks.tcl \
                    flow/scripts/handoff_sdc.py
 # The sign-off run whose slacks the hand-off SDCs must give again
@@ -40,19 +40,20 @@ $(HANDOFF_SDC_DIR)/%.ports: $(STAMPS)/handoff_sdc_%.sha
 	  flow/scripts/handoff_sdc.tcl > $(HANDOFF_SDC_DIR)/$*.out
 
 # ---------------------------------------------------------------------------
-# One SDC per mode that stands alone: no helper, no flow branches, the
-# register clock arrival as numbers (flow/scripts/handoff_sdc.py)
+# One SDC per mode and corner that stands alone: no helper, no flow
+# branches, the register clock arrival of its corner as numbers
+# (flow/scripts/handoff_sdc.py)
 # ---------------------------------------------------------------------------
-$(HANDOFF_SDC_DIR)/$(DESIGN_TOP)_%.sdc: $(HANDOFF_SDC_DIR)/%_ss.ports
-	python3 flow/scripts/handoff_sdc.py $* flow/constraints/dpd_$*.sdc $(HANDOFF_SDC_DIR)/$*_ss.arrival $@
+$(HANDOFF_SDC_DIR)/$(DESIGN_TOP)_%.sdc: $(HANDOFF_SDC_DIR)/%.ports
+	python3 flow/scripts/handoff_sdc.py $(handoff_mode) $(handoff_corner) \
+	  flow/constraints/dpd_$(handoff_mode).sdc $(HANDOFF_SDC_DIR)/$*.arrival $@
 
 handoff-sdc: $(HANDOFF_SDCS)
 
 # ---------------------------------------------------------------------------
-# Each mode's hand-off SDC, read at SS, TT and FF with the final netlist and
-# that corner's parasitics, gives the flow SDC's slack through every port at
-# that corner and the sign-off run's worst slacks at SS and FF, each within
-# 1 ps
+# Each hand-off SDC, read with the final netlist and its corner's views and
+# parasitics, gives the flow SDC's slack through every port at that corner
+# and the sign-off run's worst slacks at SS and FF, each within 1 ps
 # ---------------------------------------------------------------------------
 check-handoff-sdc: $(HANDOFF_SDCS) $(HANDOFF_TIMING)
 	scripts/check_handoff_sdc.sh $(HANDOFF_SDC_DIR) $(SIGNOFF_REPORT) $(HANDOFF_ITEMS)
@@ -83,7 +84,8 @@ chain-trace-bad: $(CHAINS)
 # ---------------------------------------------------------------------------
 # Hand-off folder: GDS, LEF, Liberty at SS, TT and FF with their register
 # arrival, netlists with and without supply pins, SPEF of each corner, the
-# three SDCs, the chain definition, BUILD and SHA256SUMS (scripts/handoff.sh)
+# SDCs of each mode and corner, the chain definition, BUILD and SHA256SUMS
+# (scripts/handoff.sh)
 # ---------------------------------------------------------------------------
 handoff: $(GDS) $(VIEW_LIBS) $(HANDOFF_SDCS) $(CHAINS)
 	scripts/handoff.sh

@@ -3,9 +3,9 @@
 # check_handoff_sdc.sh  Hand-off SDC check, every mode and corner
 # ===========================================================================
 # Usage: check_handoff_sdc.sh SDC_DIR SIGNOFF_REPORT MODE_CORNER...
-# Reads SDC_DIR/boninite_dpd_MODE.sdc, or CHECK_SDC_DIR's where that is set,
-# at each corner named, and writes the report to CHECK_SDC_DIR or SDC_DIR as
-# check.rpt. CHECK_JOBS sessions of two threads run at a time (default 2).
+# Reads SDC_DIR/boninite_dpd_MODE_CORNER.sdc, or CHECK_SDC_DIR's where that
+# is set, and writes the report to CHECK_SDC_DIR or SDC_DIR as check.rpt.
+# CHECK_JOBS sessions of two threads run at a time (default 2).
 set -u
 sdc_dir=$1
 report=$2
@@ -20,7 +20,7 @@ run() {
   mode=${1%_*}
   corner=${1##*_}
   rm -f "$check_dir/check_$1.ports"
-  CHECK_SDC=$check_dir/${DESIGN_TOP}_$mode.sdc CHECK_PORTS=$check_dir/check_$1.ports \
+  CHECK_SDC=$check_dir/${DESIGN_TOP}_$1.sdc CHECK_PORTS=$check_dir/check_$1.ports \
     CHECK_CORNER=$corner CHECK_NETLIST=$netlist \
     CHECK_SPEF=$VIEW_DIR/${DESIGN_TOP}_$corner.spef \
     openroad -threads 2 -no_init -exit -log "$check_dir/check_$1.log" \

@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
-"""Hand-off SDC of one mode, from the flow's SDC and the measured arrivals.
+"""Hand-off SDC of one mode and corner, from the flow's SDC and the arrivals.
 
-Usage: handoff_sdc.py MODE FLOW_SDC ARRIVAL OUT_SDC
+Usage: handoff_sdc.py MODE CORNER FLOW_SDC ARRIVAL OUT_SDC
 
 The flow's mode SDC counts its port budgets from a register's clock pin,
 which the sign-off command's helper picks at run time, and carries branches
 for the implementation flow. The hand-off SDC is the same text with:
   * the helper's 'source' line removed;
   * 'set X_at [at_mean_arrival CLOCK]' replaced by that register's early and
-    late clock arrival at SS, in ps, from ARRIVAL (handoff_sdc.tcl);
+    late clock arrival at CORNER, in ps, from ARRIVAL (handoff_sdc.tcl),
+    which must have been measured at CORNER;
   * every '{*}$X_at -max|-min VALUE' written against the clock's edge with
     the arrival as a number, as the timer counts a reference pin: a -max
     value takes the late arrival and a -min value the early one, added to
@@ -22,6 +23,7 @@ for the implementation flow. The hand-off SDC is the same text with:
 Any other use of the helper, of an arrival variable or of a flow variable
 stops the script.
 """
+import os
 import re
 import sys
 
@@ -100,17 +102,20 @@ def resolve_branches(lines):
 
 
 def main():
-    if len(sys.argv) != 5:
-        fail("usage: handoff_sdc.py MODE FLOW_SDC ARRIVAL OUT_SDC")
-    mode, flow_sdc, arrival_path, out_sdc = sys.argv[1:]
-    arrivals = read_arrivals(arrival_path, "ss")
+    if len(sys.argv) != 6:
+        fail("usage: handoff_sdc.py MODE CORNER FLOW_SDC ARRIVAL OUT_SDC")
+    mode, corner, flow_sdc, arrival_path, out_sdc = sys.argv[1:]
+    if corner not in ("ss", "tt", "ff"):
+        fail(f"corner {corner} is none of ss, tt, ff")
+    kit = corner.upper()
+    arrivals = read_arrivals(arrival_path, corner)
     with open(flow_sdc) as fh:
         lines = fh.read().split("\n")
 
     # Header: the flow file's title line becomes the hand-off one
     if len(lines) < 3 or not lines[0].startswith("# ===") or not lines[2].startswith("# ==="):
         fail(f"{flow_sdc}: no title block")
-    title = re.sub(r"^#\s*\S+\s+", "", lines[1]).strip()
+    title = re.sub(r"^#\s*\S+\s+", "", lines[1]).split(",")[0].strip()
     body = resolve_branches(lines[3:])
     while body and body[0].strip() == "":
         body.pop(0)
@@ -128,7 +133,7 @@ def main():
                 fail(f"{arrival_path}: no arrival for {clock}")
             early, late, register = arrivals[clock]
             variables[name] = clock
-            out.append(f"# {clock} at the register nearest the mean arrival ({register}), SS")
+            out.append(f"# {clock} at the register nearest the mean arrival ({register}), {kit}")
             out.append(f"set {name}_early {early:.3f}")
             out.append(f"set {name}_late  {late:.3f}")
             continue
@@ -156,18 +161,19 @@ def main():
         out.pop()
     header = [
         "# " + "=" * 75,
-        f"# boninite_dpd_{mode}.sdc  {title}, for hand-off",
+        f"# {os.path.basename(out_sdc)}  {title} at {kit}, for hand-off",
         "# " + "=" * 75,
         "",
         f"# Written by flow/scripts/handoff_sdc.py from flow/constraints/dpd_{mode}.sdc",
         "# and the final database, by 'make handoff-sdc'; do not edit. The hand-off",
         "# folder's BUILD file names the commit that built it.",
-        "# The port budgets count from the clock arrival at the register nearest",
-        "# the mean arrival, which stands below as numbers measured at SS with the",
-        "# hand-off SS parasitics and the derates in force: each -max delay takes",
-        "# the late arrival and each -min delay the early one, added to an input",
-        "# delay and taken off an output delay. Clock insertion counts from the",
-        "# clock pins, whose driving cell stands for the chip's last tree buffer.",
+        f"# Read it with the {kit} Liberty and SPEF only. The port budgets count from",
+        "# the clock arrival at the register nearest the mean arrival, which stands",
+        f"# below as numbers measured at {kit} with the hand-off {kit} parasitics and",
+        "# the derates in force: each -max delay takes the late arrival and each",
+        "# -min delay the early one, added to an input delay and taken off an",
+        "# output delay. Clock insertion counts from the clock pins, whose driving",
+        "# cell stands for the chip's last tree buffer.",
         "",
         "set_units -time ps -capacitance fF",
         "",

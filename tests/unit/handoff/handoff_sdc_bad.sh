@@ -7,7 +7,7 @@
 set -eu
 cd "$(dirname "$0")/../../.."
 out=${HANDOFF_BAD_DIR:-build/unit/handoff}
-sdc=$HANDOFF_SDC_DIR/${DESIGN_TOP}_func.sdc
+sdc=$HANDOFF_SDC_DIR/${DESIGN_TOP}_func_ss.sdc
 report=${SIGNOFF_REPORT:-build/signoff/$DESIGN_NAME/report.json}
 rm -rf "$out"
 
@@ -20,7 +20,7 @@ check() {
 # untimed, while the mode's worst slacks stay where they are
 grep -q '^set_output_delay -clock core_clk -min .*{obs_out_\*}' "$sdc"
 mkdir -p "$out/dropped"
-sed '/^set_output_delay -clock core_clk -min .*{obs_out_\*}/d' "$sdc" > "$out/dropped/${DESIGN_TOP}_func.sdc"
+sed '/^set_output_delay -clock core_clk -min .*{obs_out_\*}/d' "$sdc" > "$out/dropped/${DESIGN_TOP}_func_ss.sdc"
 if check dropped; then
   echo "handoff_sdc_bad: FAIL, an SDC without the obs_out_* hold delay passed"
   exit 1
@@ -34,7 +34,7 @@ fi
 # The late core_clk arrival 2 ps higher: every core_clk port's setup moves
 grep -q '^set core_late ' "$sdc"
 mkdir -p "$out/shifted"
-awk '/^set core_late / { $3 = sprintf("%.3f", $3 + 2.0) } { print }' "$sdc" > "$out/shifted/${DESIGN_TOP}_func.sdc"
+awk '/^set core_late / { $3 = sprintf("%.3f", $3 + 2.0) } { print }' "$sdc" > "$out/shifted/${DESIGN_TOP}_func_ss.sdc"
 if check shifted; then
   echo "handoff_sdc_bad: FAIL, an SDC with the late core_clk arrival 2 ps off passed"
   exit 1
@@ -47,7 +47,7 @@ fi
 
 # A source line: the SDC must stand alone
 mkdir -p "$out/sourced"
-{ echo "source /opt/signoff/sdc.tcl"; cat "$sdc"; } > "$out/sourced/${DESIGN_TOP}_func.sdc"
+{ echo "source /opt/signoff/sdc.tcl"; cat "$sdc"; } > "$out/sourced/${DESIGN_TOP}_func_ss.sdc"
 if check sourced; then
   echo "handoff_sdc_bad: FAIL, an SDC with a source line passed"
   exit 1
