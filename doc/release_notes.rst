@@ -269,7 +269,8 @@ buffers (run 28), against 100,493, 15,742 and 712 in release 1.1.
 ---------
 
 Release 1.2 is not signed off. Its layout run is run 28 (section 2 of its
-record, "Runs 27 and 28, repairs of release 1.2"), and the sign-off of both
-levels with the release bars is still to be made on it. Release 1.0's known
+record, "Runs 27 and 28, repairs of release 1.2"). It reached the ECO
+stage, and its final stage and the sign-off of both levels with the release
+bars are still to be made. Release 1.0's known
 limits (section 1.4) and the scan link report item of section 2.2 hold for
 release 1.2 too.
