@@ -74,22 +74,29 @@ foreach net [$block getNets] {
 }
 
 # The func session extracts each corner, and the test modes read its SPEF
+set spef ""
 if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
-  read_spef $::env(VIEW_SPEF)
+  set spef $::env(VIEW_SPEF)
 } elseif {$routed && $mode ne "func"} {
   if {![file readable $out/${top}_$corner.spef]} {
     error "views: $out/${top}_$corner.spef is missing; the func view writes it"
   }
-  read_spef $out/${top}_$corner.spef
+  set spef $out/${top}_$corner.spef
 } elseif {$routed} {
   source flow/scripts/via_resistance.tcl
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $out/${top}_$corner.spef
-  read_spef $out/${top}_$corner.spef
-} else {
-  estimate_parasitics -placement
+  set spef $out/${top}_$corner.spef
 }
+proc read_parasitics {spef} {
+  if {$spef ne ""} {
+    read_spef $spef
+  } else {
+    estimate_parasitics -placement
+  }
+}
+read_parasitics $spef
 
 # ---------------------------------------------------------------------------
 # Constraints
@@ -102,6 +109,15 @@ if {[llength $warnings]} {
   error "constraints: [join $warnings {; }]"
 }
 set_propagated_clock [all_clocks]
+
+# The SDC times the reset pins' bound from their arrival, so reading it
+# updated the timing with the port loads of the SDC in place, and the
+# reduced parasitics kept them: the model's clock-to-output tables then held
+# the 10 fF on coef_* that the chip adds again (the first views of run 28,
+# 16.6 ps late at SS). The parasitics are read again, which drops every
+# reduction, so that write_timing_model times the outputs from the block's
+# own load as before.
+read_parasitics $spef
 
 # ---------------------------------------------------------------------------
 # Timing model
