@@ -9,6 +9,7 @@ HANDOFF_DIR     ?= $(BUILD_DIR)/handoff
 HANDOFF_ITEMS    = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_TIMING   = $(foreach item,$(HANDOFF_ITEMS),$(HANDOFF_SDC_DIR)/$(item).ports)
 HANDOFF_SDCS     = $(foreach item,$(HANDOFF_ITEMS),$(HANDOFF_SDC_DIR)/$(DESIGN_TOP)_$(item).sdc)
+HANDOFF_STAMPS   = $(foreach item,$(HANDOFF_ITEMS),$(STAMPS)/handoff_sdc_$(item).sha)
 HANDOFF_SCRIPTS  = flow/handoff.mk flow/scripts/handoff_sdc.tcl flow/scripts/handoff_slacks.tcl \
                    flow/scripts/handoff_sdc.py
 # The sign-off run whose slacks the hand-off SDCs must give again
@@ -22,17 +23,16 @@ handoff_corner   = $(word 2,$(subst _, ,$*))
 export HANDOFF_SDC_DIR HANDOFF_DIR SIGNOFF_REPORT
 
 .PHONY: handoff-sdc check-handoff-sdc handoff-sdc-bad chains chain-trace-bad handoff
-.PRECIOUS: $(STAMPS)/handoff_sdc_%.sha $(HANDOFF_SDC_DIR)/%.ports
 
 # ---------------------------------------------------------------------------
 # Register clock arrival and the flow SDC's port slacks, one openroad
-# session for each mode and corner
+# session for each mode and corner (static pattern rules, as for the views)
 # ---------------------------------------------------------------------------
-$(STAMPS)/handoff_sdc_%.sha: $(VIEW_LIBS) FORCE
+$(HANDOFF_STAMPS): $(STAMPS)/handoff_sdc_%.sha: $(VIEW_LIBS) FORCE
 	$(call stamp,$(VIEW_ODB) $(VIEW_DIR)/$(DESIGN_TOP)_$(handoff_corner).spef \
 	  flow/constraints/dpd_$(handoff_mode).sdc $(HANDOFF_SCRIPTS))
 
-$(HANDOFF_SDC_DIR)/%.ports: $(STAMPS)/handoff_sdc_%.sha
+$(HANDOFF_TIMING): $(HANDOFF_SDC_DIR)/%.ports: $(STAMPS)/handoff_sdc_%.sha
 	@mkdir -p $(HANDOFF_SDC_DIR)
 	HANDOFF_MODE=$(handoff_mode) HANDOFF_CORNER=$(handoff_corner) HANDOFF_ODB=$(VIEW_ODB) \
 	  HANDOFF_SPEF=$(VIEW_DIR)/$(DESIGN_TOP)_$(handoff_corner).spef \
@@ -44,7 +44,7 @@ $(HANDOFF_SDC_DIR)/%.ports: $(STAMPS)/handoff_sdc_%.sha
 # branches, the register clock arrival of its corner as numbers
 # (flow/scripts/handoff_sdc.py)
 # ---------------------------------------------------------------------------
-$(HANDOFF_SDC_DIR)/$(DESIGN_TOP)_%.sdc: $(HANDOFF_SDC_DIR)/%.ports
+$(HANDOFF_SDCS): $(HANDOFF_SDC_DIR)/$(DESIGN_TOP)_%.sdc: $(HANDOFF_SDC_DIR)/%.ports
 	python3 flow/scripts/handoff_sdc.py $(handoff_mode) $(handoff_corner) \
 	  flow/constraints/dpd_$(handoff_mode).sdc $(HANDOFF_SDC_DIR)/$*.arrival $@
 

@@ -8,8 +8,11 @@ VIEW_SPEF    ?=
 VIEW_CORNERS  = ss tt ff
 VIEW_MODES    = func shift capture
 VIEW_THREADS  = 2
-VIEW_LIBS     = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib \
-                  $(VIEW_DIR)/$(DESIGN_TOP)_shift_$(corner).lib $(VIEW_DIR)/$(DESIGN_TOP)_capture_$(corner).lib)
+VIEW_FUNC     = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib)
+VIEW_SHIFT    = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_shift_$(corner).lib)
+VIEW_CAPTURE  = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_capture_$(corner).lib)
+VIEW_LIBS     = $(VIEW_FUNC) $(VIEW_SHIFT) $(VIEW_CAPTURE)
+VIEW_STAMPS   = $(foreach corner,$(VIEW_CORNERS),$(STAMPS)/views_$(corner).sha)
 VIEW_SCRIPTS  = flow/config.mk flow/views.mk flow/scripts/views.tcl flow/scripts/via_resistance.tcl \
                 flow/constraints/dpd_views.sdc flow/constraints/dpd_func.sdc \
                 flow/constraints/dpd_shift.sdc flow/constraints/dpd_capture.sdc
@@ -22,26 +25,28 @@ export CLOCK_SLVT_LIB_TT = $(subst _SS_,_TT_,$(CLOCK_SLVT_LIB_SS))
 export VIEW_DIR VIEW_ODB VIEW_SPEF
 
 .PHONY: views check-views views-bad
-.PRECIOUS: $(STAMPS)/views_%.sha
 
 # ---------------------------------------------------------------------------
 # Views, one openroad session for each mode and corner
 # ---------------------------------------------------------------------------
 # The func session of a corner extracts its SPEF, which the test modes read,
-# and the SS one also writes the abstract
-$(STAMPS)/views_%.sha: $(VIEW_ODB) FORCE
+# and the SS one also writes the abstract. The rules are static pattern
+# rules, so that the stamps are explicit targets: reached through implicit
+# rules alone, a stamp is an intermediate file, and make remade the test
+# modes' views in every run although no stamp had changed.
+$(VIEW_STAMPS): $(STAMPS)/views_%.sha: $(VIEW_ODB) FORCE
 	$(call stamp,$(VIEW_ODB) $(VIEW_SPEF) $(VIEW_SCRIPTS))
 
-$(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(STAMPS)/views_%.sha
+$(VIEW_FUNC): $(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(STAMPS)/views_%.sha
 	@mkdir -p $(VIEW_DIR)
 	VIEW_MODE=func VIEW_CORNER=$* openroad -threads $(VIEW_THREADS) -no_init -exit \
 	  -log $(VIEW_DIR)/views_$*.log flow/scripts/views.tcl > $(VIEW_DIR)/views_$*.out
 
-$(VIEW_DIR)/$(DESIGN_TOP)_shift_%.lib: $(STAMPS)/views_%.sha $(VIEW_DIR)/$(DESIGN_TOP)_%.lib
+$(VIEW_SHIFT): $(VIEW_DIR)/$(DESIGN_TOP)_shift_%.lib: $(STAMPS)/views_%.sha $(VIEW_DIR)/$(DESIGN_TOP)_%.lib
 	VIEW_MODE=shift VIEW_CORNER=$* openroad -threads $(VIEW_THREADS) -no_init -exit \
 	  -log $(VIEW_DIR)/views_shift_$*.log flow/scripts/views.tcl > $(VIEW_DIR)/views_shift_$*.out
 
-$(VIEW_DIR)/$(DESIGN_TOP)_capture_%.lib: $(STAMPS)/views_%.sha $(VIEW_DIR)/$(DESIGN_TOP)_%.lib
+$(VIEW_CAPTURE): $(VIEW_DIR)/$(DESIGN_TOP)_capture_%.lib: $(STAMPS)/views_%.sha $(VIEW_DIR)/$(DESIGN_TOP)_%.lib
 	VIEW_MODE=capture VIEW_CORNER=$* openroad -threads $(VIEW_THREADS) -no_init -exit \
 	  -log $(VIEW_DIR)/views_capture_$*.log flow/scripts/views.tcl > $(VIEW_DIR)/views_capture_$*.out
 
