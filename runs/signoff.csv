@@ -19,11 +19,11 @@ row,core_area_um2,104612
 row,die_area_um2,106420
 row,excepted_endpoints,22
 row,exceptions,11
-row,hold_slack_ns,0.027207
-row,max_delays_ns,6.17647
+row,hold_slack_ns,0.020258
+row,max_delays_ns,8.33824
 row,period_ns,1.17647
-row,power_mw,128.127
-row,setup_slack_ns,0.082732
+row,power_mw,128.712
+row,setup_slack_ns,0.066665
 row,synth_cells,0
-row,timed_endpoints,931
+row,timed_endpoints,933
 row,wire_length_um,4543.36
