@@ -57,4 +57,18 @@ if ! grep -q "sources another file" "$out/sourced.log"; then
   echo "handoff_sdc_bad: FAIL, the check did not say that the SDC sources a file"
   exit 1
 fi
-echo "handoff_sdc_bad: PASS, a dropped output delay, a shifted arrival and a source line each fail"
+# The SS file read at FF, as when one file served every corner: its budgets
+# count from the SS register arrival, so they credit the FF hold of the
+# inputs and outputs with the difference between the corners' arrivals
+mkdir -p "$out/corner"
+cp "$sdc" "$out/corner/${DESIGN_TOP}_func_ff.sdc"
+if CHECK_SDC_DIR=$out/corner scripts/check_handoff_sdc.sh "$HANDOFF_SDC_DIR" "$report" func_ff > "$out/corner.log" 2>&1; then
+  echo "handoff_sdc_bad: FAIL, the SS file read at FF passed"
+  exit 1
+fi
+if ! grep -Eq " hold +hand-off -?[0-9]" "$out/corner.log"; then
+  cat "$out/corner.log"
+  echo "handoff_sdc_bad: FAIL, the check did not name a hold miss of the SS file at FF"
+  exit 1
+fi
+echo "handoff_sdc_bad: PASS, a dropped output delay, a shifted arrival, a source line and the SS file at FF each fail"
