@@ -302,11 +302,12 @@ boninite_dpd.v              final         Netlist without supply pins
 boninite_dpd_pg.v           final         Netlist with supply pins
 boninite_dpd_ss.spef,       views         Parasitics of the routed macro, one
 _tt.spef, _ff.spef                        file a corner
-boninite_dpd_func.sdc,      handoff-sdc   Constraints of the modes func, shift
-_shift.sdc, _capture.sdc                  and capture for the block, standing
-                                          alone: no sourced file, no flow
-                                          branches, the register clock arrival
-                                          as numbers measured at SS
+boninite_dpd_func_ss.sdc,   handoff-sdc   Constraints of the modes func, shift
+_func_tt.sdc, _func_ff.sdc,               and capture for the block, one file
+and the same for shift                    a mode and corner, standing alone:
+and capture                               no sourced file, no flow branches,
+                                          the register clock arrival of that
+                                          corner as numbers
 boninite_dpd_chains.txt     chains        Scan chain definition, traced from the
                                           final database (section 9.1)
 BUILD, SHA256SUMS           handoff       Commit and tools; checksums
@@ -318,12 +319,14 @@ the same checksums in every build.
 
 The hand-off SDCs are written by ``flow/scripts/handoff_sdc.py`` from the
 flow's mode SDCs in ``flow/constraints/``, which count their port budgets
-from a register that the sign-off command's helper picks at run time.
+from a register that the sign-off command's helper picks at run time. Each
+file holds that register's early and late clock arrival at its own corner,
+so a file is read only with the Liberty and the SPEF of its corner.
 ``make check-handoff-sdc`` reads each hand-off SDC with the netlist and the
-SS parasitics and must give the sign-off run's worst setup and hold slack of
-its mode, and the flow SDC's slack through every port, each within 1 ps.
-Their arrival numbers hold for this layout only: a new layout needs new
-SDCs.
+parasitics of its corner and must give the flow SDC's slack through every
+port at that corner and, at SS and FF, the sign-off run's worst setup and
+hold slack of its mode, each within 1 ps. Their arrival numbers hold for
+this layout only: a new layout needs new SDCs.
 
 9.1 Scan chain definition
 -------------------------

@@ -36,7 +36,9 @@ done
 take "$BUILD_DIR/final/${DESIGN_NAME}_final.v" "$top.v"
 take "$BUILD_DIR/final/${DESIGN_NAME}_final_pg.v" "${top}_pg.v"
 for mode in func shift capture; do
-  take "$HANDOFF_SDC_DIR/${top}_$mode.sdc" "${top}_$mode.sdc"
+  for corner in ss tt ff; do
+    take "$HANDOFF_SDC_DIR/${top}_${mode}_$corner.sdc" "${top}_${mode}_$corner.sdc"
+  done
 done
 take "$BUILD_DIR/final/${DESIGN_NAME}_chains.txt" "${top}_chains.txt"
 
