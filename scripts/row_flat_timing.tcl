@@ -69,10 +69,14 @@ proc section {title command} {
 proc level_views {level out netlist spef} {
   if {[file readable $out/layout/final.v]} {
     set views [dict create source "sign-off run $out" netlist $out/layout/final.v]
+    # The corner's own file (SS.spef); a run that times the test modes at
+    # corners of their own also writes SS_shift.spef and so on, which are
+    # not taken in its place
     foreach corner {ss ff} {
-      set found [glob -nocomplain -directory $out/parasitics -types f "{$corner,[string toupper $corner]}*.spef"]
+      set found [glob -nocomplain -directory $out/parasitics -types f \
+        "$corner.spef" "[string toupper $corner].spef"]
       if {[llength $found] != 1} {
-        fail "$level: [llength $found] SPEF files for corner $corner under $out/parasitics"
+        fail "$level: [llength $found] SPEF files named for corner $corner under $out/parasitics"
       }
       dict set views $corner [lindex $found 0]
     }
