@@ -6,7 +6,7 @@
 Boninite-DPD interface
 ==============================
 
-:Revision: 1.2 (release 1.2 in progress)
+:Revision: 1.2
 
 This document gives what is seen at the ports and in the registers of one
 Boninite-DPD instance, fully enough to verify from. The function behind it is

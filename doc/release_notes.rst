@@ -6,10 +6,11 @@
 Release notes
 ===============
 
-:Revision: 1.2 (release 1.2 in progress)
+:Revision: 1.2
 
-Each release of the macro ``boninite_dpd`` is built by one release run from
-one commit, with an empty build folder. The sections below give what each
+Release 1.0 of the macro ``boninite_dpd`` was built by one release run
+from one commit, with an empty build folder; release 1.2's sign-off steps
+ran on the build of its layout run (section 3.2). The sections below give what each
 release contains, how it was signed off and what it leaves unchecked.
 
 1 Release 1.0
@@ -256,7 +257,14 @@ was not released, since its RTL changed before its release run.
   delay and the register arrival were taken out of that period.
 * The timing views model each mode (func, shift and capture) at SS, TT and
   FF, the views check compares every mode, and the row's sign-off reads the
-  view of the mode that it times.
+  view of the mode that it times. The views are written with the
+  parasitics read again after the constraints, so that no port load of the
+  SDC stays in the clock-to-output tables.
+* The hand-off SDCs are one file per mode and corner, each counting its
+  port budgets from its own corner's register arrival, and their check
+  times every file at SS, TT and FF against the flow SDC at that corner
+  and against the sign-off's worst slacks at SS and FF. Before, one file
+  per mode held the SS arrival at every corner.
 * CI runs the row's early sign-off, on the row placed against views of the
   placed macro.
 * The layout stages' content stamps count only the functional SDC, which
@@ -265,12 +273,59 @@ was not released, since its RTL changed before its release run.
 The synthesized netlist has 100,803 logic cells, 15,766 flip-flops and 712
 buffers (run 28), against 100,493, 15,742 and 712 in release 1.1.
 
-3.2 State
----------
+3.2 Sign-off
+------------
 
-Release 1.2 is not signed off. Its layout run is run 28 (section 2 of its
-record, "Runs 27 and 28, repairs of release 1.2"). It reached the ECO
-stage, and its final stage and the sign-off of both levels with the release
-bars are still to be made. Release 1.0's known
-limits (section 1.4) and the scan link report item of section 2.2 hold for
-release 1.2 too.
+Release 1.2 is the macro and the two-instance row of run 28's layout
+(commit ccbb55f, whose layout inputs equal those of commit c9c1253, the
+release's commit), with views and hand-off SDCs of commit bf7c633, the
+hand-off folder of commit 683176a and the row's flat timing of commit
+c9c1253; later commits change documents only. Run 29 made the
+steps of ``make signoff RELEASE=1`` on run 28's build as separate commands
+(run record "Runs 28 and 29, sign-off of release 1.2"):
+
+* the macro's sign-off with ``--release``: SIGNOFF PASS, after a run with
+  ``--record`` whose figures commit 72eed1d holds; setup +20.935 ps at SS
+  and hold +5.436 ps at FF in every mode, 64.274 mW, 16,079.9 um2 of
+  cells with 1,069 hold cells (109.1 um2), both goals met (1,067 cycles
+  between update starts, die area 45,201.8 um2);
+* the own checks: 6 of 6 pass (scan shift through 8 chains of 15,766
+  flops, four-state reset, insertion 319.7 ps, SLVT 2.5%);
+* the views check: every mode at SS, TT and FF within 0.72 ps;
+* the row's sign-off with ``--release``: SIGNOFF PASS, after a run with ``--record
+  --only timing,layout,size`` whose figures commit 7ad6503 holds; setup
+  +66.7 ps, hold +20.3 ps, 128.712 mW, IR drop 0.32% on VDD and 0.42% on
+  VSS;
+* the row's flat timing: passes in func, shift and capture (setup +20.9 ps at SS,
+  hold +5.8 ps at FF);
+* the hand-off SDC check: every mode at SS, TT and FF within 0.001 ps of
+  the flow SDC, and the sign-off's worst slacks at SS and FF;
+* ``make handoff``: 37 files with their checksums.
+
+It was not rebuilt by one ``make signoff RELEASE=1`` from a fresh clone
+with an empty build folder.
+
+3.3 Hand-off files
+------------------
+
+As in section 1.3, with the SDCs one file per mode and corner
+(``boninite_dpd_MODE_CORNER.sdc``, each holding its corner's register
+arrival) and timing models and arrival files of the shift and capture modes
+beside those of func (interface, section 9).
+
+3.4 Known limits
+----------------
+
+Release 1.0's known limits (section 1.4), the hold buffer item aside, and
+the scan link report item of section 2.2 hold for release 1.2 too. Its own:
+
+* The func SDC's comment on scan_out's setup false path still says that
+  the row's shift mode times the func view's arc; the row's shift mode
+  reads the shift view. The comment is left so that the functional SDC of
+  run 28's layout stands.
+* The row flow's own final report understates the row's port slack (-44.1
+  ps on chain*_coef_i[4] where sign-off reads +66.7 ps), because the row
+  stages read the constraints before the clocks are propagated.
+* The clock pin slew at TT is 55.9 ps, 4.1 ps within its limit.
+* The three hand-off SPEF files are the same file, since one set of RC
+  rules serves every corner.

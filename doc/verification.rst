@@ -6,7 +6,7 @@
 Boninite-DPD verification plan
 ==============================
 
-:Revision: 1.2 (release 1.2 in progress)
+:Revision: 1.2
 
 1 Approach
 ==========

@@ -58,9 +58,11 @@ Clock capacitance, global route, fF    22,650.6      22,761.0
 =====================================  ============  ============
 
 Run 28's ECO stage swapped 54 cells to SLVT in its first round and read
-+20.7 ps on the route stage's SPEF, its aim being +20 ps; the stage was
-still repairing hold and drawing wires again when the run was stopped at
-09:50 UTC to land. Run 27's ECO stage ended before 09:39 UTC with exit code
++20.7 ps on the route stage's SPEF, its aim being +20 ps. The landing at
+09:50 UTC, which the first version of this record took for the run's end,
+left run 28 going: it ended its ECO stage at 09:55 UTC and its final stage
+and GDS at 10:03 UTC (run record "Runs 28 and 29, sign-off of release
+1.2"). Run 27's ECO stage ended before 09:39 UTC with exit code
 137, killed before it wrote its database, after the same first round as
 run 25 (144 cells to SLVT, +20.4 ps).
 
@@ -79,9 +81,7 @@ the placed row, and the floorplan check with its bad input.
 4 Not run
 =========
 
-Run 28 has no final stage, GDS, views, own checks, row, flat timing,
-sign-off or hand-off yet. None of the figures of release 1.2's layout
-beyond the stage metrics above has been measured, and the reset pins'
-new bound has not been timed on a routed database. These are the next
-runs, on run 28's build where it survives (its stamps reuse every stage
-that ended) or from an empty one.
+At this record's first landing, run 28's final stage, GDS, views, own
+checks, row, flat timing, sign-off and hand-off had not been seen. Its
+final stage and GDS had in fact ended; they and the rest are in the run
+record "Runs 28 and 29, sign-off of release 1.2".
