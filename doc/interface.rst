@@ -303,10 +303,10 @@ boninite_dpd_pg.v           final         Netlist with supply pins
 boninite_dpd_ss.spef,       views         Parasitics of the routed macro, one
 _tt.spef, _ff.spef                        file a corner
 boninite_dpd_func_ss.sdc,   handoff-sdc   Constraints of the modes func, shift
-_func_tt.sdc, _func_ff.sdc,               and capture for the block, one file
-and the same for shift                    a mode and corner, standing alone:
-and capture                               no sourced file, no flow branches,
-                                          the register clock arrival of that
+_func_tt.sdc,                             and capture for the block, one file
+_func_ff.sdc, and the                     a mode and corner, standing alone:
+same for shift and                        no sourced file, no flow branches,
+capture                                   the register clock arrival of that
                                           corner as numbers
 boninite_dpd_chains.txt     chains        Scan chain definition, traced from the
                                           final database (section 9.1)
