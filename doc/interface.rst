@@ -253,10 +253,12 @@ The points below concern the chip team.
 * Abutted instances connect every east port to the next instance's west port
   with no routing at the top. The pins sit on M4 at the same y on both edges.
 * The block's supply pins are its M7 straps. The chip's M8 straps cross them.
-* The chip's clock tree must allow for the macro's own insertion. At SS the
-  registers' mean clock arrival is 239.0 ps early and 275.5 ps late on
-  core_clk, and 168.9 ps and 193.6 ps on ring_clk, counted from the clock
-  pins (run 21, register arrival file of the SS view).
+* The chip's clock tree must allow for the macro's own insertion. The
+  timing models' arrival files give the clock arrival at the register
+  nearest the mean arrival, counted from the clock pins, the same in every
+  mode (run 29): core_clk 253.2 ps early and 292.5 ps late at SS, 208.8
+  and 241.1 ps at TT, 186.3 and 215.1 ps at FF; ring_clk 163.0 and
+  187.7 ps at SS, 135.7 and 156.3 ps at TT, 121.2 and 139.9 ps at FF.
 * Clock insertion counts from the clock pin. The constraints put a driving
   cell (BUFx4) on every input, the clock pins included, and that cell stands
   for the chip's last tree buffer, which belongs to the chip's tree and not
@@ -264,8 +266,11 @@ The points below concern the chip team.
   cell on the clock pins, and their register arrival files count from the
   pins. The hand-off SDCs keep the driving cell, as the block was signed off
   with it, so the register arrival that their port budgets count from
-  includes that cell's delay: at SS in every mode, core_clk 264.1 ps early
-  and 306.7 ps late, ring_clk 187.0 ps and 214.1 ps (run 21).
+  includes that cell's delay. Each file holds its own corner's figures, the
+  same in every mode (run 29): core_clk 278.7 ps early and 321.7 ps late
+  at SS, 223.8 and 258.3 ps at TT, 195.7 and 227.1 ps at FF; ring_clk
+  178.8 and 205.7 ps at SS, 145.2 and 167.1 ps at TT, 127.4 and 146.9 ps
+  at FF.
 * Scan patterns must be made from the chain definition handed off with the
   release in use (section 9.1), because the chains change between releases.
 
