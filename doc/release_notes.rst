@@ -9,9 +9,10 @@ Release notes
 :Revision: 1.2
 
 Release 1.0 of the macro ``boninite_dpd`` was built by one release run
-from one commit, with an empty build folder; release 1.2's sign-off steps
-ran on the build of its layout run (section 3.2). The sections below give what each
-release contains, how it was signed off and what it leaves unchecked.
+from one commit, with an empty build folder. Release 1.2 is not signed
+off, since no such run of it has been made (section 3.2). The sections
+below give what each release contains, how it was signed off or checked
+and what it leaves unchecked.
 
 1 Release 1.0
 =============
@@ -276,13 +277,14 @@ buffers (run 28), against 100,493, 15,742 and 712 in release 1.1.
 3.2 Sign-off
 ------------
 
-Release 1.2 is the macro and the two-instance row of run 28's layout
-(commit ccbb55f, whose layout inputs equal those of commit c9c1253, the
-release's commit), with views and hand-off SDCs of commit bf7c633, the
-hand-off folder of commit 683176a and the row's flat timing of commit
-c9c1253; later commits change documents only. Run 29 made the
-steps of ``make signoff RELEASE=1`` on run 28's build as separate commands
-(run record "Runs 28 and 29, sign-off of release 1.2"):
+Release 1.2 is not signed off: no ``make signoff RELEASE=1`` run from a
+clean checkout of its commit, c9c1253, has been made. Its layout is run
+28's (commit ccbb55f, whose layout inputs equal c9c1253's), with views and
+hand-off SDCs of commit bf7c633, the hand-off folder of commit 683176a and
+the row's flat timing of commit c9c1253; later commits change documents
+only. Run 29 made the steps of ``make signoff RELEASE=1`` on run 28's
+build as separate commands (run record "Runs 28 and 29, sign-off steps of
+release 1.2"):
 
 * the macro's sign-off with ``--release``: SIGNOFF PASS, after a run with
   ``--record`` whose figures commit 72eed1d holds; setup +20.935 ps at SS
@@ -301,9 +303,6 @@ steps of ``make signoff RELEASE=1`` on run 28's build as separate commands
 * the hand-off SDC check: every mode at SS, TT and FF within 0.001 ps of
   the flow SDC, and the sign-off's worst slacks at SS and FF;
 * ``make handoff``: 37 files with their checksums.
-
-It was not rebuilt by one ``make signoff RELEASE=1`` from a fresh clone
-with an empty build folder.
 
 3.3 Hand-off files
 ------------------

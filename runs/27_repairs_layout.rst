@@ -84,4 +84,4 @@ the placed row, and the floorplan check with its bad input.
 At this record's first landing, run 28's final stage, GDS, views, own
 checks, row, flat timing, sign-off and hand-off had not been seen. Its
 final stage and GDS had in fact ended; they and the rest are in the run
-record "Runs 28 and 29, sign-off of release 1.2".
+record "Runs 28 and 29, sign-off steps of release 1.2".

@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. 29_release_signoff.rst  Runs 28 and 29, sign-off of release 1.2
+.. 29_release_signoff.rst  Runs 28 and 29, sign-off steps of release 1.2
 .. ===========================================================================
 
-=========================================
-Runs 28 and 29, sign-off of release 1.2
-=========================================
+===============================================
+Runs 28 and 29, sign-off steps of release 1.2
+===============================================
 
 1 Runs
 ======
