@@ -30,3 +30,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,note,record
 27,route,1.1,0.0,-2.9,0,n/a,16392.7,59.4,"make gds views row-final THREADS=8 on an empty build of commit 4a42dff, the baseline on this machine: run 25's figures through route (1,090 and 1,168 hold cells); ECO stage killed with exit 137 before its database","Runs 27 and 28, repairs of release 1.2"
 28,final,20.9,0.0,5.4,0,0,16241.6,59.0,"make gds THREADS=8 on commit ccbb55f (RTL repairs, reset pins' bound): place -27.8 ps, cts +4.2/+7.9 with 832 hold cells (84.9 um2), grt -0.8/+7.4 with 1,001; ECO +20.7/+10.0 ps with 54 SLVT swaps and 1,069 hold cells (109.1 um2); final and GDS at 10:03 UTC, after the landing that was taken for its end","Runs 27 and 28, repairs of release 1.2"
 29,signoff,20.9,0.0,5.4,0,0,16079.9,59.0,"the steps of make signoff RELEASE=1 on run 28's build at commits ec0ddd8 to c9c1253: macro and row SIGNOFF PASS with the release bars after --record runs; views within 0.72 ps in every mode after the views script read the parasitics again; own checks 6 of 6; row flat PASS in every mode (+20.9/+5.8 ps); hand-off SDCs within 0.001 ps; make handoff 37 files","Runs 28 and 29, sign-off steps of release 1.2"
+30,final,20.9,0.0,5.4,0,n/a,16241.6,59.0,"make signoff RELEASE=1 THREADS=8 on a fresh clone of commit c9c1253 with an empty build folder, alone on the machine: run 28's metrics at every stage, its routed database, final DEF, netlist and GDS byte for byte, and run 29's views; synthesis to GDS 4 h 15 min, views 48 min; stopped at 03:31 UTC in the macro's sign-off run (11 checks passed, no verdict)","Run 30, release run of release 1.2, stopped"
