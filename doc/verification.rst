@@ -159,10 +159,13 @@ ring           Every register written and read back, defaults, unmapped addresse
                and act nowhere, short and long frames are dropped, ID reads 0xD7.
 =============  ==========================================================================
 
-The sign-off bench takes at most twelve runs, so the three runs below are
+The sign-off bench takes at most twelve runs, so the four runs below are
 further runs of the same bench, listed as an extra bench in the macro's
 sign-off configuration. The sign-off's coverage and mutant checks run them,
-its bench check does not, and they do not count at a release.
+its bench check does not, and they do not count at a release. The runs
+above start with every variable that no reset or initializer sets at 0, in
+the design, its memory models and the bench. The fourth run below starts
+with all of them at 1.
 
 =============  ==========================================================================
 Run            Purpose and expected outcome
@@ -189,6 +192,12 @@ sustain        Ten blocks of 238 updates at the register defaults, pipelined, fr
                residual of each published set over its block's own regressors,
                relative to INIT's set, from the words on the ports. It must stay
                below 0.05 in every block and below 0.01 from the fourth block on.
+midwrite       The midwrite case as above, from a power-up state of all ones: the run
+               adds ``+verilator+rand+reset+1``, and the sign-off names it
+               test=midwrite,verilator+rand+reset+1. The resets must bring the design
+               to the same outputs as from zeros, and every set is compared. A
+               register that the design needs but never loads holds 1 here and 0 in
+               the other runs (section 6.1).
 =============  ==========================================================================
 
 The specification gives no delay from RUN to the first update of a block
@@ -764,3 +773,39 @@ parallel jobs on a shared machine, the mutant check took 1,043 s for the
 second draw and 732 s for the default draw. In the bench check of a
 design, bench and coverage run with phases 8 to 10, the twelve runs took
 29.6 s together, 2.3 s of it in alpha_ovf.
+
+6.1 Registers that keep their power-up value
+--------------------------------------------
+
+A fault that removes the load of a register that no reset sets leaves that
+register at its power-up value for good. The runs that start from zeros
+show such a fault only where a register stuck at 0 changes an output.
+
+The reciprocal's exact flag (dpd_frecip, the operand register) is one such
+register. It is set for an operand whose fraction field is zero, and it
+selects a zero fraction for the result. With its load removed and a start
+of zeros, it reads 0 for every operand, and no output can show the fault.
+For such an operand the division gives the same word: the divisor is
+2^15, the remainder starts equal to it, every step takes the largest
+digit, the 18 quotient bits are all ones, and rounding up carries out of
+the 15-bit fraction, which wraps to zero, while the exponent already holds
+254 - E. The argument is reasoning. A simulation of the unit alone beside a
+copy without the load, from a flag of 0, over 2,048 operands (each sign and
+exponent field with fraction fields 0, 1, 0x4000 and 0x7FFF) gave no
+differing result, and gave 1,512 differing results with the copy's flag at
+1. That simulation is not part of the repository.
+
+With the flag at 1 from power-up, every reciprocal of another operand loses
+its fraction. The run midwrite from all ones (section 3) shows it. On a
+scratch copy of the RTL without the load, every run of the bench and the
+three further runs above passed, and the sign-off coverage check failed on
+this run at publication 1, word 0 (coef_i 0x08569 and coef_q 0x3f375 for
+0x08801 and 0x3ed70). By hand, on the same copy's bench build, the runs
+converge, midwrite, tagswitch, recapture and core_reset all failed from all
+ones and all passed from zeros. On the RTL itself, each of the bench's
+twelve runs also passed by hand from all ones and from a random start
+(``+verilator+rand+reset+2`` with seed 1); the runs window, skip_flags and
+sustain were not run from those starts.
+
+Only midwrite starts from all ones, so a register left at 1 is seen only
+where that case uses it. A random power-up state is not a run of the bench.

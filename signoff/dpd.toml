@@ -95,7 +95,9 @@ reason = "test mode drives the internal resets straight from the pins, which the
 # ---------------------------------------------------------------------------
 # The design's bench holds the twelve runs that the sign-off allows. These
 # runs of the same bench count for coverage and mutants, not at a release.
+# The last one starts from a power-up state of all ones instead of zeros, so
+# that a register that the design needs but never loads shows at the ports.
 [[extra_bench]]
 top = "tb_boninite_dpd"
 files = ["tb/tb_boninite_dpd.sv"]
-plusargs = ["+test=window", "+test=skip_flags", "+test=sustain"]
+plusargs = ["+test=window", "+test=skip_flags", "+test=sustain", "+test=midwrite +verilator+rand+reset+1"]
