@@ -706,8 +706,12 @@ SUSTAIN_SETTLED_BOUND = 0.01
 SUSTAIN_SETTLED_FROM = 3
 
 
+# A sum that is exactly zero takes the sign that the order of its terms gives,
+# and numpy's matrix product takes that order from a BLAS kernel that follows
+# the CPU. Adding +0.0 writes every zero as +0.0, so the file does not depend
+# on the machine that writes it.
 def double_words(values):
-    return [f"{struct.unpack('<Q', struct.pack('<d', float(value)))[0]:016X}" for value in values]
+    return [f"{struct.unpack('<Q', struct.pack('<d', float(value) + 0.0))[0]:016X}" for value in values]
 
 
 def sustain():
