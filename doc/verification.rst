@@ -196,8 +196,8 @@ midwrite       The midwrite case as above, from a power-up state of all ones: th
                adds ``+verilator+rand+reset+1``, and the sign-off names it
                test=midwrite,verilator+rand+reset+1. The resets must bring the design
                to the same outputs as from zeros, and every set is compared. A
-               register that the design needs but never loads holds 1 here and 0 in
-               the other runs (section 6.1).
+               register whose load were missing would hold 1 here and 0 in the
+               other runs (section 6.1).
 =============  ==========================================================================
 
 The specification gives no delay from RUN to the first update of a block
